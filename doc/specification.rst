@@ -303,7 +303,7 @@ instances are identical.
    * - status
      - 8 x 2
      - slice east pins to the estimator, M6
-     - one, as readback data
+     - one as readback data, one in the east region
      - free
    * - configuration
      - 40 broadcast, plus ``cfg_we`` per slice

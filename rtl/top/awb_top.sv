@@ -592,12 +592,22 @@ module awb_top #(
     awb_station #(.WIDTH (2), .CONTROL_WIDTH (2)) u_stat6_st (.clk (isp_clk), .rst (rst), .d ({slice_st_done[6], slice_st_start[6]}), .q (stat_st_q[6]));
     awb_station #(.WIDTH (2), .CONTROL_WIDTH (2)) u_stat7_st (.clk (isp_clk), .rst (rst), .d ({slice_st_done[7], slice_st_start[7]}), .q (stat_st_q[7]));
 
+    // The status stations stand in the channels, so the estimator takes the
+    // flags through one more register of its own before its job logic.
+    logic [15:0] stat_east_d;
+    logic [15:0] stat_east_q;
+
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            est_st_start[i] = stat_st_q[i][0];
-            est_st_done[i]  = stat_st_q[i][1];
+            stat_east_d[i]     = stat_st_q[i][0];
+            stat_east_d[8 + i] = stat_st_q[i][1];
         end
     end
+
+    awb_station #(.WIDTH (16), .CONTROL_WIDTH (16)) u_stat_east (.clk (isp_clk), .rst (rst), .d (stat_east_d), .q (stat_east_q));
+
+    assign est_st_start = stat_east_q[7:0];
+    assign est_st_done  = stat_east_q[15:8];
 
     // GAIN STATIONS
     // The west-strip station holds the last gains on the pins.
