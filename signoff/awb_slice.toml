@@ -73,3 +73,10 @@ model = ["sim/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
+
+# The SRAM models carry no power, so the specification's estimates are added
+# to each instance for the IR drop.
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeregfile_128x64 = 2.0
