@@ -87,10 +87,14 @@ if {$mode eq "func"} {
 
 # SCAN
 # The chains run between the east pins and the slices without stations. Shift
-# mode gives them the limits' 4 ns. In functional mode they carry nothing, but
-# keep a budget of 40% of their clock so that every port stays timed.
-set isp_scan [expr {$mode eq "func" ? 0.4 * $isp_period : 4000}]
-set ahb_scan [expr {$mode eq "func" ? 0.4 * $ahb_period : 4000}]
+# mode gives them the limits' 4 ns, and chain data is timed there.
+# In functional mode scan_en and test_mode are 0, the tester holds the scan
+# inputs and ignores the scan outputs, so the budget of 10% of the clock only
+# keeps these paths bounded. At 40% the chain outputs of slice column 0 could
+# not be met, since the slice's own clock-to-output and the wire to the east
+# pins take more than the rest of the period.
+set isp_scan [expr {$mode eq "func" ? 0.1 * $isp_period : 4000}]
+set ahb_scan [expr {$mode eq "func" ? 0.1 * $ahb_period : 4000}]
 budget input $isp_outside [get_ports $isp_scan_in] $isp_scan
 budget output $isp_outside [get_ports $isp_scan_out] $isp_scan
 budget input $ahb_outside [get_ports {scan_in[39]}] $ahb_scan

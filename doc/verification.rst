@@ -239,7 +239,10 @@ Runs
        64 x 64 zone with bins of over 256 cells. Jobs run one
        at a time, each with an ``EST_CTRL`` (0 and 7 passes, a stop threshold,
        a radius) for which the model gives other gains than for 3 passes, one
-       step more of stop, or half the radius.
+       step more of stop, or half the radius. Then four flat frames, whose
+       estimate is their own chroma, send entries 26 and 27 of the gain
+       table, an R gain of 4095 from octave 4, a B gain of 0 below octave
+       -8, and the maximum of a ``GAIN_LIMIT`` whose minimum lies above it.
      - C4
 
 The runs of ``top:ahb`` and ``top:resets`` take gains as they come, because
@@ -255,7 +258,8 @@ and runs every run with ``+period_ns=0.943``. ``bench-slice`` and ``bench-top`` 
 level, and ``bench-cases`` writes the programs again. A run passes when its
 last line is ``BENCH PASS``. ``+seed=N`` changes the idle traffic and the reset
 phases, never the expected values, and ``+verbose`` prints the top's reset
-steps and register reads.
+steps and register reads. ``make ci-function`` runs both benches under
+sign-off with coverage and mutants, as CI does.
 
 Readings and limits
 -------------------
@@ -274,19 +278,78 @@ Readings and limits
   cells), so saturation is not exercised.
 * Scan and ``test_mode`` are held at zero.
 
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over all runs of a level, and CI
+requires 90% of each as well as the mutant bars. A few branches cannot be
+reached by any input that the interface allows. They are excluded in
+``signoff/awb_slice.toml`` and ``signoff/awb_top.toml``, each with its reason:
+
+* the ``test_mode`` arm of the reset synchronizer, because ``test_mode``
+  serves scan alone and the benches hold it at 0,
+* the arms in which the two configuration banks do not load, because their
+  clock gates open only in reset and for the load,
+* the upper half of the locus minimum, which holds 63 while ``LOCUS_EDGES``
+  is 4,
+* a ``cam_sof`` term without a cell term in the zone unit, because a
+  ``cam_sof`` cell always lies in the grid,
+* forwarding in the zone unit, which needs write-backs of one zone in two
+  successive cycles and therefore lines shorter than 8 cells,
+* at the top only, the 4095 limit of the divider, because the estimator's
+  quotients stay below 900.
+
+The ``default`` arms of the estimator's ``job_state`` and of the locus unit's
+``phase`` catch unused state codes. They stay counted, because an exclusion by
+text would also take out the covered ``default`` arms of the same modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all
+     - Mutants caught, control
+   * - ``awb_slice``
+     - 100% (595 of 595)
+     - 100% (252 of 252)
+     - 30 of 30
+     - 18 of 20
+   * - ``awb_top``
+     - 99.7% (1501 of 1505)
+     - 99.7% (669 of 671)
+     - 30 of 30
+     - 19 of 20
+
+The figures come from ``make ci-function`` on the RTL of commit d7e1bba.
+Without the exclusions and the flat frames of ``top:fallback``, the slice
+reached 99.2% of lines and 97.7% of branches and the top 99.0% and 98.0%.
+On three cores the target took 922 s (116 s slice, 806 s top), of which
+coverage added 32 s. The top's mutants take most of it.
+
 Faults that no port shows
 -------------------------
 
 Mutation leaves a few faults that no legal input can bring to a port, and no
-test is written for them.
+test is written for them. Mutant numbers are those of the runs above.
 
 * The staging and active configuration banks of the slice are clocked through
   gates enabled by the staging write and by the copy. The same condition
   inside each bank's process is therefore true on every edge that reaches it
   with reset low, and forcing it to 1 changes nothing while ``scan_en`` is
   low. A one-cycle ``scan_en`` pulse does show it, but the interface gives
-  scan no function and a netlist shifts its chains in that cycle.
+  scan no function and a netlist shifts its chains in that cycle. This is top
+  mutant 100 (``copy`` stuck at 1 in slice 7), and sign-off sets aside slice
+  mutants 2, 103, 108 and 110 of the same kind.
 * The read enable of a histogram bank only decides whether the bank's output
   register loads. A word from that output is written back, forwarded or sent
   to ``rb_data`` only in the cycle after a read of the same bank, so an extra
-  read in any other cycle changes no port.
+  read in any other cycle changes no port. This is slice mutant 106
+  (``lookup_read`` stuck at 1 at bank 2).
+* The idle flag of the histogram unit loses its issue stage when
+  ``~issue_valid`` is stuck at 1 (slice mutant 112). The status unit reads
+  the flag only from the fifth cycle after the ``cam_eof`` cell reaches the
+  units, and no cell follows that cell into the units until a ``cam_sof``
+  has cleared the wait. The issue stage is therefore empty whenever the flag
+  is read.

@@ -80,3 +80,32 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeregfile_128x64 = 2.0
+
+[[coverage.exclude]]
+module = "awb_reset_sync"
+text = ["assign rst_n_out = test_mode ? rst_n_in : release2;"]
+reason = "test_mode only serves scan, which the interface gives no function, so every bench holds it at 0"
+
+# Both configuration banks are clocked through gates that open only in reset
+# and for this condition, so it holds on every edge that reaches them.
+[[coverage.exclude]]
+module = "awb_slice_config"
+text = ["end else if (staging_write) begin", "end else if (copy) begin"]
+reason = "the bank's clock gate opens only in reset and for this condition while scan_en is low"
+
+[[coverage.exclude]]
+module = "awb_slice_locus"
+text = ["locus_weight <= (half_min[1] < half_min[0]) ? half_min[1] : half_min[0];"]
+reason = "with LOCUS_EDGES at 4 the upper half holds the constant 63, which is never below the lower half"
+
+[[coverage.exclude]]
+module = "awb_slice_zone"
+text = ["end else if (term_sof) begin"]
+reason = "a cam_sof cell is column 0 of line 0, which always lies in the grid, so term_sof never comes without term_cell"
+
+# Forwarding needs write-backs of one zone in two successive cycles. The
+# segments of one zone lie on different lines and end a whole line apart.
+[[coverage.exclude]]
+module = "awb_slice_zone"
+text = ["if (forward) begin"]
+reason = "only lines shorter than the 8 cells that the interface requires bring two write-backs of one zone that close"

@@ -1735,9 +1735,33 @@ def top_fallback():
     case.write(REG_EST_CTRL, EST_CTRL_RESET)
     case.slice_cfg(window_writes(800, 800, 0, 4), cameras=[3], commit=True)
     for camera, scene in ((2, dark_scene(lines, columns)), (3, cast_scene(rng, 3))):
-        case.frame_at(camera, eofs[camera] + MIN_GAP, scene)
+        eofs[camera] = case.frame_at(camera, eofs[camera] + MIN_GAP, scene)
         case.job(camera)
     case.wait_gains(3, 2)
+
+    # Flat frames weigh nothing and have one chroma, which becomes the
+    # estimate. They send table entries 26 and 27, an R gain from octave 4 up,
+    # a B gain below octave -8, and the maximum of a limit whose minimum lies
+    # above it.
+    flats = [(0, (-26, -27), case.gain_limit, 40),
+             (1, (-300, 0), 0x0FFF0000, 16),
+             (4, (0, 600), 0x0FFF0000, 4),
+             (5, (-90, 40), 0x0200 << 16 | 0x0300, 16)]
+    begin = max(eofs[2], eofs[3]) + JOB_CYCLES
+    previous = 3
+    for camera, (u, v), limit, dark in flats:
+        begin = max(begin + 8000, eofs[camera] + MIN_GAP)
+        case.wait_gains(previous, len(case.gains[previous]))
+        case.wait_isp(eofs[previous] + 1)
+        case.slice_cfg([(DARK, dark)] + window_writes(u - 3, v - 3, 0, 6), cameras=[camera], commit=True)
+        if case.gain_limit != limit:
+            case.write(REG_GAIN_LIMIT, limit)
+        case.deadline(begin - 100)
+        cell = passing_cell(u, v, dark, 4000, (3000, 2048, 1000, 512, 64, 6))
+        eofs[camera] = case.frame_at(camera, begin, [[cell] * columns for _ in range(lines)])
+        case.job(camera)
+        previous = camera
+    case.wait_gains(previous, len(case.gains[previous]))
     case.ahb(OP_AHB_READ_ALL)
     case.write_file("fallback")
 
