@@ -18,6 +18,16 @@ routing short; the open items are listed in `signoff/pending`. The top has
 its scan chains and clock tree and is globally routed without overflow, but
 its detailed route was stopped unfinished (run top-5).
 
+## RTL freeze
+
+The RTL is frozen at commit d7e1bba. Later RTL changes need a reason from a
+report, a review or a failing test. The measured outlines at the freeze are:
+
+| Level | Outline (um) | Die area (um2) |
+|---|---|---|
+| `awb_slice` | 115.182 x 167.400 | 19,281 |
+| `awb_top` | 558.846 x 349.110 | 195,099 |
+
 ## Targets and results
 
 Figures name the run and the commit that made them. Slack is at SS with 5%
@@ -43,7 +53,8 @@ so every slack is an estimate.
 | Slice utilization at floorplan | 53% | 53.0% | CI floorplan check, 8f21f66 |
 | Channels between slices | at most 12 um | 11.98 um | top-4 |
 | Block outline | near 1.6:1 | 569.2 x 356.1 um (1.60:1) | top-4 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29/30, 17/20; top 30/30, 19/20 | sign-off mutants, 85c9318 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 30/30, 18/20; top 30/30, 19/20 | sign-off mutants, 7823d56 |
+| Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
 | Flat insertion delay, skew | 595 ps, 100 ps | not measured | |
 | Setup and hold, both modes, flat | met | not measured (top not routed) | |
 | Top static IR drop | 2.0% | not measured | |
@@ -67,7 +78,7 @@ so every slack is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the function checks of both levels with mutants, the slice flow through placement with its floorplan check, and the early constraint checks of both levels |
+| `make ci` | the test command: model tests, the function checks of both levels with coverage and mutants, the slice flow through placement with its floorplan check, and the early constraint checks of both levels |
 | `make bench` | both testbenches with Verilator |
 | `make model` | the reference model's tests |
 | `make unit` | the unit testbenches of the RTL modules |
