@@ -53,6 +53,120 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 15 \
     -no_obstruction_aware -repair_clock_nets
 
+# BRANCHES ACROSS A MACRO
+# Clustering ignores the macros, so a tree buffer could drive loads on both sides
+# of one, and its net then ran round the macro (85 ps of clock slew at a bank
+# stack, 140 ps of skew between the west and zone channels). Such a buffer gets a
+# copy for the loads on its smaller side, fed from the same parent net. The
+# deepest buffers go first, so the crossing moves up the tree until it is a short
+# net below the macros.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 4.0] ;# above and below a macro, over the west stack's gaps
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+
+proc load_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [load_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc tree_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Depth of every tree buffer below the root buffers on the clock port's net.
+set depth {}
+set roots {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [[[$inst findITerm A] getNet] getName] eq "isp_clk"} {
+        lappend roots $inst
+    }
+}
+set level $roots
+set current 0
+while {[llength $level]} {
+    set next {}
+    foreach inst $level {
+        dict set depth $inst $current
+        foreach iterm [tree_loads $inst] {
+            if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+                lappend next [$iterm getInst]
+            }
+        }
+    }
+    set level $next
+    incr current
+}
+
+set split_count 0
+foreach inst [lsort -command {apply {{a b} {expr {[dict get $::depth $b] - [dict get $::depth $a]}}}} \
+        [dict keys [dict remove $depth {*}$roots]]] {
+    set loads [tree_loads $inst]
+    foreach box $macro_boxes {
+        set west {}
+        set east {}
+        set facing_west 0
+        set facing_east 0
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach iterm $loads {
+            lassign [load_centre $iterm] x y
+            if {$x < $middle} {
+                lappend west $iterm
+            } else {
+                lappend east $iterm
+            }
+            if {$y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+                if {$x < [$box xMin]} {
+                    set facing_west 1
+                }
+                if {$x > [$box xMax]} {
+                    set facing_east 1
+                }
+            }
+        }
+        if {!$facing_west || !$facing_east} continue
+        set moved [expr {[llength $west] < [llength $east] ? $west : $east}]
+        set loads [expr {[llength $west] < [llength $east] ? $east : $west}]
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_side$split_count]
+        $copy setLocation {*}[centroid $moved]
+        $copy setPlacementStatus PLACED
+        $inst setLocation {*}[centroid $loads]
+        set branch [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_side$split_count]
+        $branch setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect $branch
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        puts [format "%s split at a macro, %d loads stay, %d on %s" \
+            [$inst getName] [llength $loads] [llength $moved] [$copy getName]]
+        incr split_count
+    }
+}
+puts "tree buffers split at macros: $split_count"
+
 # Each macro gets a buffer of its own beside its clock pins, fed from the net
 # above the nearest leaf buffer. A macro pin loads 25 fF, so hung on a leaf net
 # it would be clocked about 140 ps after the registers.
@@ -115,9 +229,78 @@ dict for {macro pins} $pins_by_macro {
 }
 detailed_placement
 
+# GATED TREE
+# The tree builder gives the leaf clock gates a tree of their own beside the
+# register tree, and left the registers behind the gates about 50 ps ahead of the
+# rest. Buffers go in front of the gates' tree until the mean arrivals of the two
+# groups at SS lie within 10 ps.
+source $::env(FLOW_DIR)/report.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+
+proc gated_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        if {[string match clkbuf_* [$load getName]]} {
+            lappend found {*}[gated_registers [[$load findITerm Y] getNet]]
+        } else {
+            lappend found [string map {\\ {}} [$load getName]]
+        }
+    }
+    return $found
+}
+
+set gated {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        foreach name [gated_registers [[$inst findITerm GCLK] getNet]] {
+            dict set gated $name 1
+        }
+    }
+}
+set gates_root ""
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_regs_* [$inst getName]]
+        && [[[$inst findITerm A] getNet] getName] eq "isp_clk"} {
+        set gates_root $inst
+    }
+}
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match fake* [[[$pin instance] cell] name]]} {
+        lappend register_pins $pin
+    }
+}
+for {set round 0} {$gates_root ne "" && $round < 4} {incr round} {
+    estimate_parasitics -placement
+    set sums {0.0 0.0}
+    set counts {0 0}
+    dict for {pin arrival} [dict get [clock_arrivals $register_pins] ss] {
+        set group [dict exists $gated [regsub {/[^/]*$} $pin {}]]
+        lset sums $group [expr {[lindex $sums $group] + $arrival}]
+        lset counts $group [expr {[lindex $counts $group] + 1}]
+    }
+    if {[lindex $counts 1] == 0} break
+    set gap [expr {[lindex $sums 0] / [lindex $counts 0] - [lindex $sums 1] / [lindex $counts 1]}]
+    puts [format "gated registers %d, %.1f ps ahead of the other %d" [lindex $counts 1] $gap [lindex $counts 0]]
+    if {$gap < 10} break
+    set delay [odb::dbInst_create $block [$gates_root getMaster] clkbuf_gates_delay$round]
+    $delay setLocation {*}[$gates_root getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block isp_clk_gates_delay$round]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [[$gates_root findITerm A] getNet]
+    [$delay findITerm Y] connect $net
+    [$gates_root findITerm A] disconnect
+    [$gates_root findITerm A] connect $net
+}
+detailed_placement
+
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, which exists only now.
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer M5
 

@@ -13,6 +13,7 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 HALO = 0.5  # keep-out around every macro, also given to tapcell
+BANK_GAP = 3.0  # routing gap between the banks of the west stack
 PIN_TRACK = 0.048  # M4 pitch, so the macro pins land on tracks
 SITE = 0.054
 
@@ -94,11 +95,45 @@ histogram_left = place(zone_weights, histogram_left, core_top - weights_height, 
 
 # HISTOGRAM BANKS
 # Two stacks of three face each other across the histogram channel, so the
-# increment loop stays between them. The east stack faces west.
+# increment loop stays between them. The east stack faces west. Its bottom edge
+# bounds the east pins in pins.py, so only the west stack has gaps.
 stack_top = core_top - weights_height - 2 * HALO
-stacks = [(histogram_left, "MY", banks[:3]), (snap(core_right - bank_width, SITE), "R0", banks[3:])]
-for stack_x, orient, members in stacks:
-    for index, bank in enumerate(members):
-        place(bank, stack_x, stack_top - (index + 1) * bank_height, orient)
+east_x = snap(core_right - bank_width, SITE)
+for index, bank in enumerate(banks[3:]):
+    place(bank, east_x, stack_top - (index + 1) * bank_height, "R0")
+
+# The banks block M1 to M4, so gaps in the west stack carry M2 and M4 between the
+# zone channel and the histogram channel. A placement blockage keeps them free.
+bottom = stack_top
+for index, bank in enumerate(banks[:3]):
+    bottom -= bank_height + (BANK_GAP if index else 0)
+    place(bank, histogram_left, bottom, "MY")
+west_banks = sorted(banks[:3], key=lambda inst: inst.getBBox().yMin())
+for lower, upper in zip(west_banks, west_banks[1:]):
+    gap_box = (lower.getBBox().xMin(), lower.getBBox().yMax(), lower.getBBox().xMax(), upper.getBBox().yMin())
+    odb.dbBlockage.create(block, *gap_box)
+    print(f"{'gap':44s} {'':20s} {'':3s} y {gap_box[1] / dbu:8.3f} to {gap_box[3] / dbu:8.3f}")
+
+# NORTH-EAST POCKET
+# The pocket east of the zone weight SRAM and above the east stack opens only onto
+# the histogram channel, and zone logic placed there crossed the SRAM several times
+# a path. Its rows are cut back to the SRAM. A placement blockage would fail the
+# histogram fence of place.tcl, since the global placer counts every blockage
+# into every region.
+pocket_left = zone_weights.getBBox().xMax()
+pocket_bottom = max(bank.getBBox().yMax() for bank in banks[3:]) + round(HALO * dbu)
+cut = 0
+for row in list(block.getRows()):
+    x, y = row.getOrigin()
+    if y < pocket_bottom:
+        continue
+    site = row.getSite()
+    name, orient, direction = row.getName(), row.getOrient(), row.getDirection()
+    sites = (pocket_left - x) // site.getWidth()
+    odb.dbRow.destroy(row)
+    odb.dbRow.create(block, name, site, x, y, orient, direction, sites, site.getWidth())
+    cut += 1
+print(f"{'north-east pocket':44s} {'':20s} {'':3s} x {pocket_left / dbu:8.3f} y {pocket_bottom / dbu:8.3f}, "
+      f"{cut} rows cut")
 
 design.writeDb(target)

@@ -14,9 +14,89 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 # The scan input ties stand in for the chains until stitching, so repair leaves them.
 set_dont_touch [get_nets scan_tie_*]
 
+# HISTOGRAM FENCE
+# Unfenced, the placer put part of the histogram issue logic west of the west
+# stack, which wires cross only at its gaps and ends. For global placement the
+# unit's flops and their fan-in cones are fenced into the channel. The fence goes
+# before repair, since new buffers join no group and the legalizer would keep
+# them out of the channel.
+set block [ord::get_db_block]
+set members {}
+set work {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match u_hist.* [$inst getName]] && ([$master isSequential] || [$master isBlock])} {
+        dict set members $inst 1
+        lappend work $inst
+    }
+}
+while {[llength $work]} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[dict exists $members $source] || [$master isSequential] || [$master isBlock]
+                || [string match TIE* [$master getName]]} continue
+            set inside 1
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                    set inside 0
+                    break
+                }
+            }
+            if {$inside} {
+                dict set members $source 1
+                lappend work $source
+            }
+        }
+    }
+}
+
+# The fence spans the channel over the height of the east stack.
+set west_stack {}
+set east_stack {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_hist.* [$inst getName]]} {
+        set box [$inst getBBox]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$inst getOrient] eq "MY"} {
+            lappend west_stack $edges
+        } else {
+            lappend east_stack $edges
+        }
+    }
+}
+set halo [ord::microns_to_dbu 0.5]
+set west_edge [expr {[tcl::mathfunc::max {*}[lmap edges $west_stack {lindex $edges 2}]] + $halo}]
+set east_edge [expr {[tcl::mathfunc::min {*}[lmap edges $east_stack {lindex $edges 0}]] - $halo}]
+set bottom [tcl::mathfunc::min {*}[lmap edges $east_stack {lindex $edges 1}]]
+set top [tcl::mathfunc::max {*}[lmap edges $east_stack {lindex $edges 3}]]
+set fence [odb::dbRegion_create $block histogram]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence $west_edge $bottom $east_edge $top
+set group [odb::dbGroup_create $fence histogram]
+set fenced 0
+dict for {inst _} $members {
+    if {![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr fenced
+    }
+}
+puts "histogram fence: $fenced cells"
+
 # GLOBAL PLACEMENT
+# The timing-driven passes keep the buffers they add unless told otherwise. Those
+# join no group, so they stayed outside the fence and drove the west banks' write
+# data from the zone channel. The passes are kept virtual instead.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-    -pad_left 1 -pad_right 1
+    -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $fence
 
 # REPAIR
 estimate_parasitics -placement

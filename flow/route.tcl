@@ -22,15 +22,18 @@ set_global_routing_layer_adjustment M5 0.05
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
+# Extraction after detailed routing read slews up to 12% higher, and setup about
+# 40 ps and hold about 8 ps worse, than these global-route parasitics (slice-19).
+# Repair keeps those margins, with 4 ps more on hold for flat timing at the top.
 estimate_parasitics -global_routing
-repair_design -max_wire_length 60
+repair_design -max_wire_length 60 -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt

@@ -178,11 +178,131 @@ taps and macros over the core.
      - 0
      - 1
      - :doc:`slice-6`
+   * - slice-13
+     - 6a3a85e
+     - cts
+     - 29,779
+     - 4,182
+     - 57.7
+     - -457.0
+     - -21,406.3
+     - 8.0
+     - not routed
+     - not run
+     - :doc:`slice-13`
+   * - slice-14
+     - 6a3a85e
+     - global route, stopped
+     - 29,356
+     - 4,104
+     - 57.3
+     - -22.5
+     - -77.3
+     - 7.9
+     - 3,884 after 3 iterations
+     - not run
+     - :doc:`slice-13`
+   * - slice-15
+     - 6a3a85e
+     - global route, stopped
+     - 29,021
+     - 4,155
+     - 57.6
+     - -185.4
+     - -583.6
+     - 5.4
+     - 935 after 3 iterations
+     - not run
+     - :doc:`slice-13`
+   * - slice-16
+     - 6a3a85e
+     - global route
+     - 29,369
+     - 4,161
+     - 57.6
+     - -8.5
+     - -60.6
+     - 7.6
+     - 0
+     - not run
+     - :doc:`slice-13`
+   * - slice-17
+     - 6a3a85e
+     - cts
+     - 28,679
+     - 4,104
+     - 57.3
+     - -4.6
+     - -31.5
+     - 7.8
+     - not routed
+     - not run
+     - :doc:`slice-13`
+   * - slice-18
+     - 6a3a85e
+     - global route
+     - 29,105
+     - 4,146
+     - 57.5
+     - -8.8
+     - -69.9
+     - 7.2
+     - 0
+     - not run
+     - :doc:`slice-13`
+   * - slice-19
+     - 6a3a85e
+     - global route
+     - 29,017
+     - 4,139
+     - 57.5
+     - -1.2
+     - -3.9
+     - 8.0
+     - 0
+     - not run
+     - :doc:`slice-19`
+   * - slice-19
+     - 6a3a85e
+     - detailed route
+     - 29,017
+     - 4,139
+     - 57.5
+     - -41.3
+     - -4,106.9
+     - -0.2
+     - 0
+     - 0
+     - :doc:`slice-19`
+   * - slice-20
+     - 6a3a85e, slice-19 tree
+     - global route
+     - 29,660
+     - 4,198
+     - 57.8
+     - 19.4
+     - 0.0
+     - 9.3
+     - 0
+     - not run
+     - :doc:`slice-19`
+   * - slice-20
+     - 6a3a85e, slice-19 tree
+     - detailed route
+     - 29,660
+     - 4,198
+     - 57.8
+     - 0.8
+     - 0.0
+     - 5.3
+     - 0
+     - 0
+     - :doc:`slice-19`
 
 From slice-6 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree. Where global routing stopped with overflow, the timing
-figures are those of the clock-tree stage. The last row is timed on extracted
-parasitics, as sign-off times it. ``awb_slice_cts.txt``, ``awb_slice_grt.txt``
+figures are those of the clock-tree stage. Detailed-route rows are timed on
+extracted parasitics, as sign-off times them. ``awb_slice_cts.txt``, ``awb_slice_grt.txt``
 and ``awb_slice_final.txt`` are the stage summaries of the latest run, and
 ``awb_slice_route.png`` shows the routed slice without fill, with the clock
 nets drawn as straight lines from each driver to its loads.
