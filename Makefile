@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/top/top.mk
 include tb/bench.mk
 include tests/checks.mk
+include tests/signoff.mk
 include tests/unit/unit.mk
 
 SIGNOFF ?= signoff

@@ -29,3 +29,47 @@ reset-sim:
 
 latency-sim:
 	$(PYTHON) tests/latency/latency_sim.py --work $(CHECKS_DIR)/latency
+
+# ROUTED LEVELS
+# The checks below read these builds. Point them at copies to check those instead.
+CHECK_SLICE_BUILD ?= build/awb_slice
+CHECK_TOP_BUILD ?= build/awb_top
+
+# ROUTED SCAN SHIFT
+# The slice's four chains are simulated at gate level, then the top's own
+# chains, with each slice chain standing in at its own length.
+.PHONY: scan-sim-slice scan-sim-top scan-sim-routed
+
+scan-sim-slice:
+	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=awb_slice SCAN_DB=$(CHECK_SLICE_BUILD)/final.odb
+
+scan-sim-top:
+	@test -f $(CHECK_SLICE_BUILD)/final.v || { echo "SCAN FAIL: $(CHECK_SLICE_BUILD)/final.v is missing"; exit 1; }
+	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=awb_top SCAN_DB=$(CHECK_TOP_BUILD)/final.odb \
+		SCAN_BLOCKS=awb_slice=$(CHECK_SLICE_BUILD)/final.v,$(CHECK_SLICE_BUILD)/scan_chains.json
+
+scan-sim-routed: scan-sim-slice scan-sim-top
+
+# FLAT TIMING AND CLOCK
+# Both netlists linked flat with each level's SPEF, one sta session a mode and
+# corner. The clock is measured in the functional SS session.
+FLAT_ARGS = --top-build $(CHECK_TOP_BUILD) --slice-build $(CHECK_SLICE_BUILD)
+
+.PHONY: flat-timing flat-clock flat slvt-share top-channels
+
+flat-timing:
+	$(PYTHON) tests/flat/flat.py $(FLAT_ARGS) --work $(CHECKS_DIR)/flat/timing --check timing
+
+flat-clock:
+	$(PYTHON) tests/flat/flat.py $(FLAT_ARGS) --work $(CHECKS_DIR)/flat/clock --check clock
+
+flat:
+	$(PYTHON) tests/flat/flat.py $(FLAT_ARGS) --work $(CHECKS_DIR)/flat/both --check timing --check clock
+
+# SHARES AND CHANNELS
+slvt-share:
+	$(PYTHON) tests/slvt/slvt_share.py awb_slice=$(CHECK_SLICE_BUILD)/final.v awb_top=$(CHECK_TOP_BUILD)/final.v
+
+top-channels:
+	@test -f $(CHECK_TOP_BUILD)/final.odb || { echo "CHANNEL FAIL: $(CHECK_TOP_BUILD)/final.odb is missing"; exit 1; }
+	$(OPENROAD) -python -exit tests/flat/channels.py $(CHECK_TOP_BUILD)/final.odb

@@ -1,0 +1,88 @@
+# Included after tests/checks.mk, whose checks it runs, and after the flows.
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+SIGNOFF_LOGS := $(CHECKS_DIR)/signoff
+SIGNOFF_VERDICTS := $(SIGNOFF_LOGS)/verdicts.txt
+HANDOFF := build/handoff
+TOP_VIEWS := $(TOP_BUILD)/views
+
+.PHONY: signoff signoff-builds signoff-checks handoff handoff-copy top-views-routed
+
+# BUILDS
+# Each step is a make run of its own. The slice's routed view rules are chosen
+# when make reads flow/flow.mk, so they exist only once final.odb does, and the
+# top must not start on views of the placed slice.
+signoff-builds:
+	$(MAKE) --no-print-directory slice-finish slice-gds
+	$(MAKE) --no-print-directory slice-views
+	@test -f $(SLICE_VIEWS)/routed.stamp || { echo "PROJECT SIGNOFF FAIL: the slice views are not routed"; exit 1; }
+	$(MAKE) --no-print-directory top-finish top-gds
+
+# CHECKS
+# Every check runs, whatever the others gave, with its output in a log of its
+# own. A sign-off run counts only with the verdict SIGNOFF PASS.
+signoff_level = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
+	case "$$verdict" in "SIGNOFF PASS"*) result=PASS ;; "SIGNOFF "*) result=$${verdict\#SIGNOFF } ;; *) result=ERROR ;; esac; \
+	echo "$(1) $${result%%[ :]*} $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_VERDICTS)
+signoff_check = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
+	&& result=PASS || result=FAIL; \
+	echo "$(1) $$result $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_VERDICTS)
+
+SIGNOFF_OWN_CHECKS := flat-timing flat-clock slvt-share top-channels scan-sim-slice scan-sim-top \
+	reset-sim latency-sim slice-check
+
+signoff-checks:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_level,awb_slice)
+	@$(call signoff_level,awb_top)
+	@$(foreach check,$(SIGNOFF_OWN_CHECKS),echo "running $(check)"; $(call signoff_check,$(check));)
+	@echo
+	@printf "%-16s %-8s %s\n" check verdict log
+	@while read -r name result log; do printf "%-16s %-8s %s\n" "$$name" "$$result" "$$log"; done < $(SIGNOFF_VERDICTS)
+	@if grep -qv " PASS " $(SIGNOFF_VERDICTS); then echo "PROJECT SIGNOFF FAIL: $$(grep -cv ' PASS ' $(SIGNOFF_VERDICTS)) of $$(wc -l < $(SIGNOFF_VERDICTS)) did not pass"; exit 1; fi
+	@echo "PROJECT SIGNOFF PASS: $$(wc -l < $(SIGNOFF_VERDICTS)) checks"
+
+signoff: signoff-builds
+	$(MAKE) --no-print-directory signoff-checks
+
+# TOP VIEWS
+# A LEF abstract and one Liberty model a corner from the routed top, each corner
+# in an openroad session of its own.
+$(TOP_VIEWS)/views.stamp: $(TOP_BUILD)/final.spef FORCE
+	@$(FLOW_STAMP) $@ $(TOP_BUILD)/final.odb $< $(TOP_SDC) $(SLICE_VIEWS)/awb_slice_ss.lib \
+		$(SLICE_VIEWS)/awb_slice_tt.lib $(SLICE_VIEWS)/awb_slice_ff.lib flow/top/views.tcl
+
+$(TOP_VIEWS)/awb_top_ss.lib $(TOP_VIEWS)/awb_top_tt.lib $(TOP_VIEWS)/awb_top_ff.lib: \
+		$(TOP_VIEWS)/awb_top_%.lib: $(TOP_VIEWS)/views.stamp $(FLOW_LIBS) $(FLOW_TT_LIBS)
+	env $(TOP_ENV) CORNER=$* $(call top_timed,views_$*) $(OPENROAD) -exit -no_init \
+		-log $(TOP_VIEWS)/views_$*.log flow/top/views.tcl
+
+$(TOP_VIEWS)/awb_top.lef: $(TOP_VIEWS)/awb_top_ss.lib
+
+top-views-routed: $(TOP_VIEWS)/awb_top.lef $(TOP_VIEWS)/awb_top_ss.lib $(TOP_VIEWS)/awb_top_tt.lib \
+	$(TOP_VIEWS)/awb_top_ff.lib
+
+# HAND-OFF
+# The kit has one set of extraction rules, so one SPEF a level serves every corner.
+handoff: signoff-builds
+	$(MAKE) --no-print-directory handoff-copy
+
+handoff-copy: top-views-routed
+	@test -f $(SLICE_VIEWS)/routed.stamp || { echo "HANDOFF FAIL: the slice views are not routed"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
+	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
+	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_ss.lib $(SLICE_VIEWS)/$(SLICE)_tt.lib \
+		$(SLICE_VIEWS)/$(SLICE)_ff.lib $(HANDOFF)/$(SLICE)/
+	cp $(SLICE_BUILD)/final.v $(HANDOFF)/$(SLICE)/$(SLICE).v
+	cp $(SLICE_BUILD)/final.spef $(HANDOFF)/$(SLICE)/$(SLICE).spef
+	cp $(SLICE_SDC) $(HANDOFF)/$(SLICE)/
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib \
+		$(TOP_VIEWS)/$(TOP)_ff.lib $(HANDOFF)/$(TOP)/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(TOP_SDC) $(HANDOFF)/$(TOP)/
+	@ls -l $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
