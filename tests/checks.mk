@@ -73,3 +73,16 @@ slvt-share:
 top-channels:
 	@test -f $(CHECK_TOP_BUILD)/final.odb || { echo "CHANNEL FAIL: $(CHECK_TOP_BUILD)/final.odb is missing"; exit 1; }
 	$(OPENROAD) -python -exit tests/flat/channels.py $(CHECK_TOP_BUILD)/final.odb
+
+# BUMP FEED POINTS
+# The top's sign-off configuration carries the feed points that flow/top/bumps.py
+# takes from the M9 straps, so they are taken again from the routed top and
+# compared.
+.PHONY: bump-sources
+
+bump-sources:
+	@test -f $(CHECK_TOP_BUILD)/final.odb || { echo "BUMP SOURCES FAIL: $(CHECK_TOP_BUILD)/final.odb is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/power
+	rm -f $(CHECKS_DIR)/power/sources.toml
+	$(OPENROAD) -python -exit flow/top/bumps.py $(CHECK_TOP_BUILD)/final.odb $(CHECKS_DIR)/power/sources.toml > /dev/null
+	$(PYTHON) tests/power/check_sources.py signoff/awb_top.toml $(CHECKS_DIR)/power/sources.toml

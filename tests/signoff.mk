@@ -29,7 +29,7 @@ signoff_check = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&
 	&& result=PASS || result=FAIL; \
 	echo "$(1) $$result $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_VERDICTS)
 
-SIGNOFF_OWN_CHECKS := flat-timing flat-clock slvt-share top-channels scan-sim-slice scan-sim-top \
+SIGNOFF_OWN_CHECKS := flat-timing flat-clock slvt-share top-channels bump-sources scan-sim-slice scan-sim-top \
 	reset-sim latency-sim slice-check
 
 signoff-checks:
