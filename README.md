@@ -11,12 +11,11 @@ with its register file, and the pipeline stations of the long buses.
 
 <img src="runs/awb_top_place.png" width="640" alt="awb_top after placement: eight slices in two rows, channels with stations, the estimator on the east side">
 
-**Status: not signed off.** Both levels are synthesized and placed at the
-full size and clock. The slice is also routed to GDS, and its first whole
-sign-off run fails setup by 76.8 ps, clock-pin slew on two flops and one
-routing short; the open items are listed in `signoff/pending`. The top has
-its scan chains and clock tree and is globally routed without overflow, but
-its detailed route was stopped unfinished (run top-5).
+**Status: not signed off.** The slice (`awb_slice`) is routed to GDS and
+gives SIGNOFF PASS on its whole sign-off run (run slice-20, recorded in
+`runs/signoff.csv`). The top is being routed on the slice's routed views and
+has had no whole sign-off run yet, so the block as a whole, its flat timing
+and its flat clock figures are open; `signoff/pending` lists each item.
 
 ## RTL freeze
 
@@ -43,10 +42,10 @@ so every slack is an estimate.
 | Estimator read address to data | at most 8 cycles | 6 in every slice | `make latency-sim`, 4c64337 |
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
 | ISP clock, top placed | 0.943 ns | WNS +14.2 ps | top-4, 6a3a85e |
-| ISP clock, slice routed and extracted | 0.943 ns | WNS -76.8 ps at SS, hold met | sign-off run of slice-12, 5b4dbf7 |
-| Slice insertion and register skew | 250 ps and 40 ps before derate | 218 ps and 66 ps | slice-12, 5b4dbf7 |
-| Slice static IR drop | 1.0% | 0.63% | sign-off run of slice-12, 5b4dbf7 |
-| Slice DRC and LVS | clean | both pass; one short in the router's own check | sign-off run of slice-12, 5b4dbf7 |
+| ISP clock, slice routed and extracted | 0.943 ns | setup +0.8 ps at SS, hold +4.5 ps at FF | sign-off run of slice-20, edb1cde |
+| Slice insertion and register skew | 250 ps and 40 ps before derate | 172 ps from the pin and 36 ps | slice-20, edb1cde |
+| Slice static IR drop | 1.0% | 0.51% with the SRAM power estimates | sign-off run of slice-20, edb1cde |
+| Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-20, edb1cde |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
 | SLVT share | at most 35% per level | 0.6% slice, 0% top, after placement | slice-5, top-4 |
