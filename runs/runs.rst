@@ -421,3 +421,45 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 356 router violations
      - :doc:`top-5`
+   * - top-6
+     - d7e1bba, routed slice views
+     - cts
+     - 28,847
+     - 4,614
+     - 82.3
+     - 16.3
+     - 0.0
+     - 3.6
+     - not routed
+     - not run
+     - :doc:`top-6`
+   * - top-6
+     - as above
+     - global route
+     - 29,539
+     - 4,685
+     - 82.3
+     - -5.0
+     - -5.0
+     - 4.3
+     - 0
+     - not run
+     - :doc:`top-6`
+   * - top-6
+     - as above
+     - detailed route
+     - 29,539
+     - 4,685
+     - 82.3
+     - 45.4
+     - 0.0
+     - -8.3
+     - 0
+     - 0 router violations
+     - :doc:`top-6`
+
+From top-5 on, clocks are propagated through the built tree and hold is taken
+at FF with the tree, as for the slice. The detailed-route row of top-6 is timed
+on extracted parasitics. ``awb_top_cts.txt``, ``awb_top_grt.txt`` and
+``awb_top_final.txt`` are the stage summaries of the latest top run, and
+``awb_top_route.png`` shows the routed top without fill.

@@ -4,8 +4,21 @@ source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top/stage_report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set centre_x 263.3  ;# ch1 where it crosses the horizontal channel
-set centre_y 178.0
+
+# FLOORPLAN GEOMETRY
+# Slice edges in x, column by column, and the centre where ch1 crosses the
+# horizontal channel, all read from the placed slices. Fixed numbers went
+# stale once the outline shrank by 10 um, and put the east branch buffer and
+# the region bounds on the wrong side of a slice edge.
+set slice_edges {}
+foreach column {0 1 2 3} {
+    set box [[$block findInst u_slice$column] getBBox]
+    lappend slice_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+set channel_south [expr {[[[$block findInst u_slice4] getBBox] yMax] / double($dbu)}]
+set channel_north [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu)}]
+set centre_x [expr {([lindex $slice_edges 3] + [lindex $slice_edges 4]) / 2.0}]
+set centre_y [expr {($channel_south + $channel_north) / 2.0}]
 
 proc add_buffer {master name x y input} {
     global block dbu
@@ -19,32 +32,40 @@ proc add_buffer {master name x y input} {
     return $net
 }
 
+# The horizontal channel is split at the centre, since the east logic reaches
+# into its east half and a single tree along the whole channel spread by
+# over 100 ps.
 proc region_of {inst} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
     if {[[$inst getMaster] isBlock]} {
         return [expr {$x < $::centre_x ? "slices_west" : "slices_east"}]
     }
-    foreach {region low high} {west 0 11 ch0 126 141 ch1 256 271 ch2 386 400} {
+    lassign $::slice_edges west0 east0 west1 east1 west2 east2 west3 east3
+    if {$x < $west0} {
+        return west
+    }
+    if {$x > $east3} {
+        return east
+    }
+    foreach {region low high} [list ch0 $east0 $west1 ch1 $east1 $west2 ch2 $east2 $west3] {
         if {$x > $low && $x < $high} {
             return $region
         }
     }
-    if {$x > 516} {
-        return east
-    }
-    return channel
+    return [expr {$x < $::centre_x ? "channel_west" : "channel_east"}]
 }
 
-# Latest clock arrival at SS without derate, as the budget counts it.
-proc latest {pins} {
+# Earliest and latest clock arrival at SS without derate, as the budget
+# counts them. The SDC's derates are put back afterwards.
+proc arrival_range {pins} {
     unset_timing_derate
     set arrivals [clock_arrivals $pins]
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
     set_timing_derate -early 0.95 -net_delay
     set_timing_derate -late 1.05 -net_delay
-    return [lindex [spread $arrivals ss] 1]
+    return [spread $arrivals ss]
 }
 
 proc pad {first count} {
@@ -60,17 +81,14 @@ proc pad {first count} {
         while {[$block findInst $name] ne "NULL"} {
             set name clkbuf_pad_[incr ::pad_count]
         }
-        $input_pin connect [add_buffer $pad_master $name [expr {$x / $::dbu}] [expr {$y / $::dbu}] $input]
+        set output [add_buffer $pad_master $name [expr {$x / $::dbu}] [expr {$y / $::dbu}] $input]
+        $output setDoNotTouch [$input isDoNotTouch]
+        $input_pin connect $output
     }
 }
 
-# The registers inside a slice are clocked one slice tree after its pin. Every
-# register branch is delayed until its latest register meets the latest of
-# all, the slices' registers included. Delay buffers go in front of the tap,
-# and one is timed before the rest are added. The slices are left as they are,
-# since their pins have no latency to spare. Registers count by where they
-# stand, so that those behind a clock gate count too.
-# Clock pins of isp_clk by region, the slices' own pins included.
+# Clock pins of isp_clk by region, the slices' own pins included. Registers
+# count by where they stand, so that those behind a clock gate count too.
 proc clock_regions {} {
     set pins {}
     foreach pin [concat [all_registers -clock_pins] [get_pins u_slice*/isp_clk]] {
@@ -84,41 +102,111 @@ proc clock_regions {} {
     return $pins
 }
 
-# Latest arrival in each region, with the slice tree added for the slices.
-proc region_arrivals {pins} {
-    set slice_tree [slice_tree_delay]
-    set latest_by_region {}
+# Earliest and latest register of each region. A slice's registers come
+# between its view's min and max clock tree arcs after its pin.
+proc region_ranges {pins {offsets {}}} {
+    set ranges {}
     dict for {region region_pins} $pins {
-        set arrival [latest $region_pins]
+        lassign [arrival_range $region_pins] early late
         if {[string match slices* $region]} {
-            set arrival [expr {$arrival + $slice_tree}]
+            set early [expr {$early + [slice_tree_delay min]}]
+            set late [expr {$late + [slice_tree_delay max]}]
         }
-        dict set latest_by_region $region $arrival
-        puts [format "clock balance: %s, %d pins, latest %.1f ps" $region [llength $region_pins] $arrival]
+        if {[dict exists $offsets $region]} {
+            set early [expr {$early + [dict get $offsets $region]}]
+            set late [expr {$late + [dict get $offsets $region]}]
+        }
+        dict set ranges $region [list $early $late]
     }
-    return $latest_by_region
+    return $ranges
 }
 
-proc balance_clock {{parasitics -placement}} {
-    global block
+# BALANCE
+# The slices' registers span their view's own skew (77 ps on the routed
+# views), and the east region, whose tap net runs 250 um from the centre and
+# whose tree is the deepest, ends latest without any delay. The target is the
+# middle between the earliest slice register and the latest register of any
+# region, and every other region is delayed until the middle of its own range
+# meets it, which leaves the most room on both sides within the flat skew cap.
+# Delay buffers go in front of a region's tap. The first costs about 40 ps and
+# each further one about 23 ps, so a region stops within half a step of the
+# target. The slices get one in front of both side buffers or none, and only
+# while their pins stay 5 ps inside the 280 ps budget.
+#
+# Placement parasitics put every delay buffer at its tap with no wire between
+# them, and the routed clock nets run on other layers than the estimate. Both
+# show only at global route, so the offsets (ps, by region) from the placement
+# estimate to global route are added first. route.tcl writes grt_regions.txt
+# to compare with this stage's cts_regions.txt.
+proc balance_clock {{offsets {}}} {
     set pins [clock_regions]
     set ::pad_count 0
-    estimate_parasitics $parasitics
-    set latest_by_region [region_arrivals $pins]
-    set target [tcl::mathfunc::max {*}[dict values $latest_by_region]]
-    puts [format "clock balance: target %.1f ps" $target]
-    dict for {region region_pins} $pins {
-        if {[string match slices* $region]} continue
-        set arrival [dict get $latest_by_region $region]
-        set step 0.0
-        while {$target - $arrival > 12.0} {
-            set count [expr {$step > 0 ? max(1, round(($target - $arrival) / $step)) : 1}]
-            pad clkbuf_tap_$region $count
-            estimate_parasitics -placement
-            set before $arrival
-            set arrival [latest $region_pins]
-            set step [expr {max(5.0, ($arrival - $before) / $count)}]
-            puts [format "clock balance: %s, %d buffers, from %.1f to %.1f ps" $region $count $before $arrival]
+    estimate_parasitics -placement
+    set ranges [region_ranges $pins $offsets]
+    set slice_early {}
+    set slice_pins {}
+    set lates {}
+    dict for {region range} $ranges {
+        puts [format "clock balance: %s, %d pins, %.1f to %.1f ps" $region \
+            [llength [dict get $pins $region]] {*}$range]
+        lappend lates [lindex $range 1]
+        if {[string match slices* $region]} {
+            lappend slice_early [lindex $range 0]
+            lappend slice_pins {*}[dict get $pins $region]
         }
     }
+    set target [expr {([tcl::mathfunc::min {*}$slice_early] + [tcl::mathfunc::max {*}$lates]) / 2.0}]
+    puts [format "clock balance: target middle %.1f ps" $target]
+
+    # SLICES
+    set slice_offset [expr {[dict exists $offsets slices_west] ? [dict get $offsets slices_west] : 0.0}]
+    lassign [arrival_range $slice_pins] pin_early pin_late
+    set tree_middle [expr {([slice_tree_delay min] + [slice_tree_delay max]) / 2.0}]
+    set middle [expr {($pin_early + $pin_late) / 2.0 + $tree_middle + $slice_offset}]
+    if {$target - $middle > 20.0 && $pin_late + $slice_offset + 40.0 < 275.0} {
+        pad clkbuf_slice_west 1
+        pad clkbuf_slice_east 1
+        estimate_parasitics -placement
+        lassign [arrival_range $slice_pins] pin_early pin_late
+        puts [format "clock balance: slices, 1 buffer a side, pins %.1f to %.1f ps" $pin_early $pin_late]
+    }
+
+    # REGISTER REGIONS
+    dict for {region region_pins} $pins {
+        if {[string match slices* $region]} continue
+        set offset [expr {[dict exists $offsets $region] ? [dict get $offsets $region] : 0.0}]
+        lassign [dict get $ranges $region] early late
+        set middle [expr {($early + $late) / 2.0}]
+        set count 0
+        set step 40.0
+        while {$target - $middle > $step / 2.0} {
+            set more [expr {max(1, round(($target - $middle) / $step))}]
+            pad clkbuf_tap_$region $more
+            estimate_parasitics -placement
+            set before $middle
+            lassign [arrival_range $region_pins] early late
+            set middle [expr {($early + $late) / 2.0 + $offset}]
+            if {$count == 0 && $more == 1} {
+                set step 23.0
+            } else {
+                set step [expr {max(5.0, ($middle - $before) / $more)}]
+            }
+            incr count $more
+            puts [format "clock balance: %s, %d buffers, middle from %.1f to %.1f ps" \
+                $region $more $before $middle]
+        }
+    }
+}
+
+# Earliest and latest arrival by region into BUILD_DIR/STAGE_regions.txt. The
+# parasitics must be estimated first.
+proc write_regions {stage} {
+    global build
+    set handle [open $build/${stage}_regions.txt w]
+    dict for {region range} [region_ranges [clock_regions]] {
+        lassign $range early late
+        puts $handle [format "%-14s %8.1f %8.1f %8.1f" $region $early $late [expr {($early + $late) / 2.0}]]
+    }
+    close $handle
+    puts [exec cat $build/${stage}_regions.txt]
 }

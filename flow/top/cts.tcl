@@ -45,13 +45,23 @@ foreach {name y} [list clkbuf_trunk_0 4.0 clkbuf_trunk_1 90.0 clkbuf_trunk_2 $ce
 }
 
 # SLICE BRANCH
-# The slices are reached by hand, in two levels along the horizontal channel:
-# one buffer where ch0 and ch2 cross it, then one under each column, between
-# the facing clock pins of its two slices.
+# The slices are reached by hand, in three levels along the horizontal channel:
+# a root at the centre, one buffer where ch0 and ch2 cross the channel, then
+# one under each column, between the facing clock pins of its two slices.
+# Shared with the taps, the last trunk net got a repair buffer on its east
+# half only, and the east columns came 12 ps late. The root is therefore fed
+# beside the last trunk buffer, which leaves the slice pins 30 ps earlier
+# than behind it, and the branch nets are made dont_touch once the balance
+# is done.
 set slice_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set slice_root [add_buffer $trunk_master clkbuf_slice_root $centre_x $centre_y \
+    [$block findNet clkbuf_trunk_1_out]]
 set slice_sides {}
-dict set slice_sides west [add_buffer $trunk_master clkbuf_slice_west 133.7 $centre_y $trunk]
-dict set slice_sides east [add_buffer $trunk_master clkbuf_slice_east 392.9 $centre_y $trunk]
+lassign $slice_edges west0 east0 west1 east1 west2 east2 west3 east3
+dict set slice_sides west [add_buffer $trunk_master clkbuf_slice_west [expr {($east0 + $west1) / 2.0}] \
+    $centre_y $slice_root]
+dict set slice_sides east [add_buffer $trunk_master clkbuf_slice_east [expr {($east2 + $west3) / 2.0}] \
+    $centre_y $slice_root]
 foreach column {0 1 2 3} {
     set north [[$block findInst u_slice$column] findITerm isp_clk]
     set box [$north getBBox]
@@ -64,8 +74,10 @@ foreach column {0 1 2 3} {
 
 # REGISTER TAPS
 # Each region of the top gets its own tap at the centre, built out by the tree
-# builder below: the west strip, the three vertical channels, the horizontal
-# channel and the east region.
+# builder below: the west strip, the three vertical channels, the east half of
+# the horizontal channel and the east region. The tree builder then moves each
+# tap to the root of its own tree, so the tap nets run from the centre to the
+# regions and are buffered by repair.
 set taps {}
 foreach iterm $sinks {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -103,8 +115,20 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t
 detailed_placement -max_displacement {60 90}
 
 # BALANCE
-balance_clock
+# Offsets in ps from the placement estimate to global route, by region: the
+# mean of three runs' grt_regions.txt against cts_regions.txt, which differed
+# by up to 40 ps for the east region and 27 ps for ch2.
+set routed_offsets {east 33.8 channel_east 27.6 west 13.2 ch0 9.0 ch1 15.5 ch2 9.9 slices_west 9.0
+    slices_east 9.0}
+balance_clock $routed_offsets
 detailed_placement -max_displacement {60 90}
+foreach pin [get_pins u_slice*/isp_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {![$net isDoNotTouch] && [$net getName] ne "clkbuf_trunk_1_out"} {
+        $net setDoNotTouch 1
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+}
 
 # PORT BUDGETS
 set ::clock_tree_built 1
@@ -121,9 +145,12 @@ check_placement -verbose
 optimize_mirroring
 
 # TRUNK RULE
-# Every clock net that drives other clock buffers or a slice gets double width
-# and spacing on the trunk layers.
-create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+# Every clock net that drives other clock buffers or a slice gets double
+# spacing on the trunk layers. The width stays at the minimum, because M4 to M7
+# allow only the widths of their width tables (0.048 and 0.064 are not among
+# them), a wider wire needs 72 nm to its neighbours, and its joins with vias and
+# normal wires left hundreds of rectangle-only markers that routing never cleared.
+create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
     -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
@@ -148,4 +175,5 @@ write_db $build/cts.odb
 
 # REPORTS
 estimate_parasitics -placement
+write_regions cts
 write_top_report cts

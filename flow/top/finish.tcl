@@ -16,8 +16,16 @@ sta::set_gated_clk_checks_enabled 1
 write_verilog $build/final.v
 
 # EXTRACTION
+# As for the slice, the cuts get the platform's via resistances first, since
+# the technology LEF gives them none. Extraction does not annotate the timer,
+# so the SPEF is read back for the reports.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 
 # REPORTS
 source $::env(FLOW_DIR)/top/stage_report.tcl

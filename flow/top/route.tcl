@@ -14,11 +14,48 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 
+# CLOCK CELLS
+# Every buffer, inverter and clock gate of both trees is held in place through
+# the repairs below. Legalization used to move some of them, and the
+# incremental global route then took their nets again without the clock
+# layers, down to M2 and M3 in the channels: the east slice columns came out
+# 20 to 80 ps late, by a different amount in every run.
+proc hold_clock_cells {} {
+    set block [ord::get_db_block]
+    set queue [list [$block findNet isp_clk] [$block findNet hclk]]
+    set held 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+            if {[$inst getPlacementStatus] eq "FIRM"} continue
+            $inst setPlacementStatus FIRM
+            incr held
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    puts "clock cells held: $held"
+}
+hold_clock_cells
+
 # GLOBAL ROUTE
-# Signals on M2 to M7 and the clock on M4 to M7. M1 carries only the cells'
-# own pins and the rails, and M8 and M9 only the grid.
+# Signals on M2 to M7 and the clock on M4 to M7. M1 carries only the cells' own
+# pins and the rails, and M8 and M9 only the grid. M2 and M3 are kept well
+# below their tracks, since the detailed router needs them for pin access: at
+# 0.25 on M2 to M5, the first pass left 2,272 end-of-line markers on M2. M6 and
+# M7 were under 13% used and take what the lower layers give up.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
@@ -36,31 +73,11 @@ detailed_placement -max_displacement {60 90}
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
 check_placement -verbose
 
+# REPORTS
+# The regions' clock arrivals on routed wires give the offsets for the tree
+# stage's balance.
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/top/stage_report.tcl
+source $::env(FLOW_DIR)/top/clock_balance.tcl
+write_regions grt
 write_top_report grt
-write_guides $build/route.guide
-
-# FILL
-# Fill and decap come in every Vt, since a gap next to an LVT or SLVT cell
-# takes that cell's implant.
-set fill_cells {}
-foreach vt {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
 write_db $build/grt.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-    -verbose 1
-check_antennas -report_file $build/antennas.rpt
-
-# The database and the DEF are written before any extraction, which would drop
-# the router's patches.
-write_db $build/final.odb
-write_def $build/final.def

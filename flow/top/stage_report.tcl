@@ -2,12 +2,14 @@
 # and BUILD_DIR/STAGE_summary.txt, with the slice flow's arrival procedures.
 source $::env(FLOW_DIR)/report.tcl
 
-# The slice view's own insertion, from its max_clock_tree_path arc at SS.
-proc slice_tree_delay {} {
+# The slice view's own insertion at SS, from its max_clock_tree_path arc, or
+# its earliest register from the min arc.
+proc slice_tree_delay {{kind max}} {
     set channel [open $::env(SLICE_VIEWS)/awb_slice_ss.lib]
     set text [read $channel]
     close $channel
-    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+    set pattern "timing_type : ${kind}_clock_tree_path;"
+    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
     if {![regexp $pattern $text -> delay]} {
         return 0.0
     }
@@ -61,6 +63,11 @@ proc write_top_report {stage} {
     dict set figures "top skew ss (ps)" [expr {$register_late - $register_early}]
     dict set figures "flat skew ss, top part (ps)" [expr {max($register_late, $slice_late + $tree) \
         - min($register_early, $slice_early + $tree)}]
+    # The slices' earliest registers come one min arc after their pins.
+    set tree_early [slice_tree_delay min]
+    dict set figures "slice view tree, min arc (ps)" $tree_early
+    dict set figures "flat skew ss (ps)" [expr {max($register_late, $slice_late + $tree) \
+        - min($register_early, $slice_early + $tree_early)}]
     dict set figures "hclk registers ss, min (ps)" $ahb_early
     dict set figures "hclk registers ss, max (ps)" $ahb_late
 

@@ -14,7 +14,7 @@ TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow LIB_DIR=$(FLOW_LIB
 	CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) PLACE_DENSITY=$(TOP_DENSITY) SLICE_VIEWS=$(SLICE_VIEWS)
 top_timed = /usr/bin/time -f "$(1) %e s" -a -o $(TOP_BUILD)/runtime.txt
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-finish top-gds
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-gds
 
 top-views: $(SLICE_VIEWS)/awb_slice.lef $(SLICE_VIEWS)/awb_slice_ss.lib \
 	$(SLICE_VIEWS)/awb_slice_tt.lib $(SLICE_VIEWS)/awb_slice_ff.lib
@@ -22,6 +22,7 @@ top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/final.odb
 top-finish: $(TOP_BUILD)/final.spef
 top-gds: $(TOP_BUILD)/final.gds
@@ -110,14 +111,23 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	env $(TOP_ENV) $(OPENROAD) -python -exit flow/route_picture.py $@ runs/$(TOP)_cts.png
 
 # ROUTING
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb $(TOP_SLICE_LIBS) FORCE
+# Global route and repair, then detailed route and fill, which write the final
+# database and DEF.
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_SLICE_LIBS) FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl flow/top/route.tcl \
-		flow/report.tcl flow/top/stage_report.tcl -- threads=$(THREADS)
+		flow/top/clock_balance.tcl flow/report.tcl flow/top/stage_report.tcl -- threads=$(THREADS)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.stamp
-	env $(TOP_ENV) $(call top_timed,route) $(OPENROAD) -exit -no_init -log $(TOP_BUILD)/route.log \
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
+	env $(TOP_ENV) $(call top_timed,grt) $(OPENROAD) -exit -no_init -log $(TOP_BUILD)/route.log \
 		flow/top/route.tcl
 	cp $(TOP_BUILD)/grt_summary.txt runs/$(TOP)_grt.txt
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
+	@$(FLOW_STAMP) $@ $(TOP_BUILD)/grt.odb flow/setup.tcl flow/top/detail_route.tcl -- threads=$(THREADS)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.stamp
+	env $(TOP_ENV) $(call top_timed,detail_route) $(OPENROAD) -exit -no_init \
+		-log $(TOP_BUILD)/detail_route.log flow/top/detail_route.tcl
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
 

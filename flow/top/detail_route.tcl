@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/setup.tcl
+set build $::env(BUILD_DIR)
+read_db $build/grt.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+check_antennas -report_file $build/antennas.rpt
+
+# FILL
+# Fill goes in after routing. Before it, 139,437 fill and decap cells were in
+# the router's way and its first pass took 26 minutes at 17.6 GB. Fillers
+# have only the rails, which the grid has drawn already, so they cannot touch
+# a routed wire. Decaps have M1 shapes of their own and stay out of the top.
+# Each Vt has its own filler, since a gap next to an LVT or SLVT cell takes
+# that cell's implant.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# The database and the DEF are written before any extraction, which would drop
+# the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
