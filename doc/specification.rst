@@ -258,8 +258,10 @@ Layers and power
 * The top has rails in its own regions, an M8 and M9 mesh with straps down to
   M5 in the channels, and via stacks from M8 onto the slices' M5 straps. It
   is fed from bump sites on a 50 um grid. Each rail has its own grid of
-  bumps, the VSS grid offset by 25 um in x and y from the VDD grid, and a
-  16 um bump pad lands on every M9 strap of its net that it covers. Sign-off
+  bumps, the VSS grid offset by 25 um in x and y from the VDD grid, both
+  centred on the die, and a 16 um bump pad lands on every M9 strap of its net
+  that it covers. The M9 straps (1.5 um at 5 um pitch) are phased on the bump
+  columns, so every VDD pad covers four straps and every VSS pad three. Sign-off
   takes each covered strap as fed at three points 6 um apart under the pad.
 * The static IR-drop limit of 3% per rail is shared as 1.0% in the slice and
   2.0% at the top, since the drops of the two levels add. The estimates used

@@ -1,3 +1,4 @@
+import math
 import sys
 
 import odb
@@ -15,12 +16,19 @@ die_height = die.yMax() / dbu
 
 # BUMP ARRAY
 # Each rail has its bumps on a 50 um grid, the VSS grid offset by half a pitch
-# in both directions. A bump's pad is 16 um square and lands on every M9 strap
-# of its net that it covers, so each covered strap is fed at three points.
+# in both directions, and both grids are symmetric about the die centre. VDD
+# has the centre column and VSS the centre row. A bump's pad is 16 um square and
+# lands on every M9 strap of its net that it covers, so each covered strap is
+# fed at three points.
 PITCH = 50.0
 PAD = 16.0
-FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+SHIFT = {"VDD": (0.0, 25.0), "VSS": (25.0, 0.0)}
 ALONG = (-6.0, 0.0, 6.0)
+
+
+def first(centre, shift):
+    position = centre + shift
+    return position - PITCH * math.floor((position - PAD / 2) / PITCH)
 
 
 def straps(net_name):
@@ -28,7 +36,7 @@ def straps(net_name):
     for swire in block.findNet(net_name).getSWires():
         for box in swire.getWires():
             layer = box.getTechLayer()
-            if layer is not None and layer.getName() == "M9":
+            if layer is not None and layer.getName() == "M9" and not box.isVia():
                 found.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
     if not found:
         sys.exit(f"bumps: no M9 straps on {net_name}")
@@ -36,13 +44,15 @@ def straps(net_name):
 
 
 lines = []
-for net_name, (first_x, first_y) in FIRST.items():
+for net_name, (shift_x, shift_y) in SHIFT.items():
     points = []
     net_straps = straps(net_name)
-    bump_x = first_x
+    bumps = 0
+    bump_x = first(die_width / 2, shift_x)
     while bump_x + PAD / 2 <= die_width:
-        bump_y = first_y
+        bump_y = first(die_height / 2, shift_y)
         while bump_y + PAD / 2 <= die_height:
+            bumps += 1
             for left, bottom, right, top in net_straps:
                 centre = (left + right) / 2
                 if abs(centre - bump_x) > PAD / 2:
@@ -56,7 +66,7 @@ for net_name, (first_x, first_y) in FIRST.items():
     if not points:
         sys.exit(f"bumps: no feed points on {net_name}")
     lines.append(f"sources.{net_name} = [\n    " + ",\n    ".join(points) + ",\n]")
-    print(f"bumps: {net_name} {len(points)} feed points", file=sys.stderr)
+    print(f"bumps: {net_name} {bumps} bumps, {len(points)} feed points", file=sys.stderr)
 
 with open(target, "w") as out:
     out.write("\n".join(lines) + "\n")

@@ -46,6 +46,14 @@ hierarchy -check -top awb_top
 # gain stations of different cameras are not merged into one flop.
 setattr -mod -set keep_hierarchy 1 awb_station*
 
+# ARRAYS
+# Unpacked arrays become one flop per word, and the gain table (a ROM from the
+# reader) becomes logic, before the memory passes of synth run. Those passes
+# widen the arrays and move the table's input register to its output, and the
+# rtl check then finds no partner for the renamed flops.
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -top awb_top -flatten -booth -extra-map +/choices/kogge-stone.v -noabc
 opt -purge
