@@ -23,7 +23,6 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# The database and the DEF are written before any extraction, which would drop
-# the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
+# The database is written before any extraction, which would drop the router's
+# patches. The ECO stage takes it from here and writes the final database.
+write_db $build/routed.odb

@@ -7,10 +7,6 @@ foreach corner {ss ff} {
 }
 
 read_db $build/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
 
 # HAND-OFF NETLIST
 write_verilog $build/final.v
@@ -26,6 +22,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+
+# The SDC is read after the SPEF, since each port's budget counts from the mean
+# clock arrival of the registers at the moment it is read. Read before the
+# wires, it took a reference register 22 ps late at FF and hid a hold miss.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # REPORTS
 source $::env(FLOW_DIR)/top/stage_report.tcl

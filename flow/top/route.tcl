@@ -7,11 +7,7 @@ foreach corner {ss ff} {
 }
 
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # CLOCK CELLS
@@ -59,7 +55,13 @@ set_global_routing_layer_adjustment M5 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
+# The SDC is read once the routed wires are estimated, since each port's budget
+# counts from the registers' mean clock arrival at the moment it is read.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {60 90}

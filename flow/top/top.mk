@@ -14,7 +14,7 @@ TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow LIB_DIR=$(FLOW_LIB
 	CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) PLACE_DENSITY=$(TOP_DENSITY) SLICE_VIEWS=$(SLICE_VIEWS)
 top_timed = /usr/bin/time -f "$(1) %e s" -a -o $(TOP_BUILD)/runtime.txt
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-gds
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish top-gds
 
 top-views: $(SLICE_VIEWS)/awb_slice.lef $(SLICE_VIEWS)/awb_slice_ss.lib \
 	$(SLICE_VIEWS)/awb_slice_tt.lib $(SLICE_VIEWS)/awb_slice_ff.lib
@@ -23,7 +23,8 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
-top-route: $(TOP_BUILD)/final.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/final.odb
 top-finish: $(TOP_BUILD)/final.spef
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -125,9 +126,23 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/grt.odb flow/setup.tcl flow/top/detail_route.tcl -- threads=$(THREADS)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.stamp
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 	env $(TOP_ENV) $(call top_timed,detail_route) $(OPENROAD) -exit -no_init \
 		-log $(TOP_BUILD)/detail_route.log flow/top/detail_route.tcl
+
+# ECO
+# Port buffers, split clock leaves, slew and hold repair on the extracted
+# layout, then the router in a run of its own, and fill. It writes the final
+# database and DEF.
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
+	@$(FLOW_STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl \
+		flow/top/eco.tcl -- threads=$(THREADS)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.stamp
+	env $(TOP_ENV) ECO_STEP=edit $(call top_timed,eco_edit) $(OPENROAD) -exit -no_init \
+		-log $(TOP_BUILD)/eco_edit.log flow/top/eco.tcl
+	env $(TOP_ENV) ECO_STEP=route $(call top_timed,eco_route) $(OPENROAD) -exit -no_init \
+		-log $(TOP_BUILD)/eco_route.log flow/top/eco.tcl
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
 
