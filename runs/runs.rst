@@ -457,9 +457,45 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations
      - :doc:`top-6`
+   * - top-7
+     - d7e1bba with the flow of c374325, views of slice-20
+     - cts
+     - 28,797
+     - 4,613
+     - 82.3
+     - 17.3
+     - 0.0
+     - 3.5
+     - not routed
+     - not run
+     - :doc:`top-7`
+   * - top-7
+     - as above
+     - global route
+     - 29,390
+     - 4,682
+     - 82.3
+     - 6.0
+     - 0.0
+     - 5.0
+     - 0
+     - not run
+     - :doc:`top-7`
+   * - top-7
+     - as above
+     - detailed route
+     - 29,390
+     - 4,682
+     - 82.3
+     - 64.0
+     - 0.0
+     - -5.9
+     - 0
+     - 0 router violations
+     - :doc:`top-7`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
-at FF with the tree, as for the slice. The detailed-route row of top-6 is timed
-on extracted parasitics. ``awb_top_cts.txt``, ``awb_top_grt.txt`` and
+at FF with the tree, as for the slice. The detailed-route rows of top-6 and
+top-7 are timed on extracted parasitics. ``awb_top_cts.txt``, ``awb_top_grt.txt`` and
 ``awb_top_final.txt`` are the stage summaries of the latest top run, and
 ``awb_top_route.png`` shows the routed top without fill.

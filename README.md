@@ -9,13 +9,19 @@ SRAMs. The top (`awb_top`) holds the estimator, which reads each slice at its
 end of frame and sends R and B gains back to the camera, an AHB-Lite slave
 with its register file, and the pipeline stations of the long buses.
 
-<img src="runs/awb_top_place.png" width="640" alt="awb_top after placement: eight slices in two rows, channels with stations, the estimator on the east side">
+<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-7): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
 **Status: not signed off.** The slice (`awb_slice`) is routed to GDS and
 gives SIGNOFF PASS on its whole sign-off run (run slice-20, recorded in
-`runs/signoff.csv`). The top is being routed on the slice's routed views and
-has had no whole sign-off run yet, so the block as a whole, its flat timing
-and its flat clock figures are open; `signoff/pending` lists each item.
+`runs/signoff.csv`). The top is routed to GDS on the slice's views with no
+router violations (run top-7), and the flat design meets the insertion and
+skew caps and setup in both modes. The top does not sign off yet: one scan
+input path misses hold by 24 ps at FF, and top-6's sign-off also failed on
+clock and data slews, IR drop, two grid via rules in DRC and the RTL register
+matching. Fixes for the hold, the slews, the grid rules and the register
+matching are committed for the next top run and have not been routed yet. The
+IR drop stays over its limit in an estimate with the new grid and bumps.
+`signoff/pending` lists each item.
 
 ## RTL freeze
 
@@ -27,12 +33,16 @@ report, a review or a failing test. The measured outlines at the freeze are:
 | `awb_slice` | 115.182 x 167.400 | 19,281 |
 | `awb_top` | 558.846 x 349.110 | 195,099 |
 
+The top's outline follows its synthesized area. With the synthesis script of
+commit dad53d9 it becomes 558.738 x 349.110 um (195,061 um2) at the next run.
+
 ## Targets and results
 
-Figures name the run and the commit that made them. Slack is at SS with 5%
-OCV and the specification's uncertainty, with ideal clocks and without
-extracted parasitics, and rests on typical-only SRAM models derated by 10%,
-so every slack is an estimate.
+Figures name the run and the commit that made them. Slack is at SS (setup)
+and FF (hold) with 5% OCV and the specification's uncertainty. Routed figures
+are on extracted parasitics with propagated clocks. The SRAM models are
+typical only and derated by 10%, so every slack that touches an SRAM is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,35 +51,36 @@ so every slack is an estimate.
 | Camera pins to slice's first register | at most 4 cycles | 4 in every slice | `make latency-sim`, 4c64337 |
 | Estimator read address to data | at most 8 cycles | 6 in every slice | `make latency-sim`, 4c64337 |
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
-| ISP clock, top placed | 0.943 ns | WNS +14.2 ps | top-4, 6a3a85e |
+| ISP clock, top placed | 0.943 ns | WNS +38.1 ps | top-7, d7e1bba |
+| ISP clock, top routed and extracted | 0.943 ns | setup +64.0 ps at SS, hold -5.9 ps at FF (flow's own report) | top-7, d7e1bba |
 | ISP clock, slice routed and extracted | 0.943 ns | setup +0.8 ps at SS, hold +4.5 ps at FF | sign-off run of slice-20, edb1cde |
 | Slice insertion and register skew | 250 ps and 40 ps before derate | 172 ps from the pin and 36 ps | slice-20, edb1cde |
 | Slice static IR drop | 1.0% | 0.51% with the SRAM power estimates | sign-off run of slice-20, edb1cde |
 | Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-20, edb1cde |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
-| SLVT share | at most 35% per level | 0.6% slice, 0% top, after placement | slice-5, top-4 |
+| SLVT share | at most 35% per level | 6.9% slice, 1.6% top, routed | `make slvt-share`, slice-20 and top-7 |
 | Slice utilization at floorplan | 53% | 53.0% | CI floorplan check, 8f21f66 |
-| Channels between slices | at most 12 um | 11.98 um | top-4 |
-| Block outline | near 1.6:1 | 569.2 x 356.1 um (1.60:1) | top-4 |
+| Channels between slices | at most 12 um | 11.976 um | `make top-channels`, top-7 |
+| Block outline | near 1.6:1 | 558.8 x 349.1 um (1.60:1) | top-7 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 30/30, 18/20; top 30/30, 19/20 | sign-off mutants, 7823d56 |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
-| Flat insertion delay, skew | 595 ps, 100 ps | not measured | |
-| Setup and hold, both modes, flat | met | not measured (top not routed) | |
-| Top static IR drop | 2.0% | not measured | |
+| Flat insertion delay, skew | 595 ps with derate, 100 ps | 438.7 ps, 90.3 ps | `make flat`, slice-20 and top-7 |
+| Setup and hold, both modes, flat | met | setup +0.8 ps; hold -24.3 ps at FF on one scan input path | `make flat`, slice-20 and top-7 |
+| Top static IR drop | 2.0% | VDD 2.37%, VSS 3.83% | sign-off run of top-6, c374325 |
 
 ## Open items
 
-- Slice: setup at SS, two clock-pin slews and one short, all from logic and
-  clock branches on both sides of the histogram bank stacks (run record
-  slice-6 to slice-12).
-- Top: skew of 107 ps after global route (limit 100), functional-mode scan
-  paths from slice columns 0 and 1 that miss their 40% budget by 88 ps,
-  detailed routing, GDS and a whole sign-off run; the top's tree was balanced
-  on views from the slice's clock-tree stage and must be redone on the routed
-  slice views.
-- Flat timing, insertion and skew on the flat database, IR drop, and the
-  scan shift simulation on a stitched database.
+- Top hold: the scan input path `scan_in[32]` to `u_gain1_st0` misses by
+  24 ps at FF in flat timing. The routing and finish stages read the SDC
+  before the wires were annotated; they now read it after, and an ECO stage
+  repairs what is left (commit 52ef7e3, not yet run through its route step).
+- Top slews, IR drop, grid DRC and RTL register matching, as measured in
+  top-6 (runs/top-6.rst). The ECO stage, the grid with eight-row via stacks,
+  the centred bumps and the synthesis fix (commits dad53d9 and 52ef7e3) are
+  for the next run. An IR estimate at the floorplan still reads 2.59% and
+  2.53%, since sign-off feeds each slice's current in at the middle of its
+  supply straps.
 - The top is 38% over its cell estimate (runs/locus_edges.rst).
 - Surviving mutants are listed in the verification note.
 
@@ -83,6 +94,9 @@ so every slack is an estimate.
 | `make unit` | the unit testbenches of the RTL modules |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | the project's own scan shift, four-state reset and latency simulations |
+| `make flat`, `make slvt-share`, `make top-channels`, `make bump-sources` | the project's own checks on the routed levels: flat timing, insertion and skew, SLVT share, channel width and the top's feed points |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and every project check, and fails unless all pass |
+| `make handoff` | copies GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels to `build/handoff` |
 
 `.ci/run` runs `make ci` on a clean checkout. Build results go to `build/`.
 
