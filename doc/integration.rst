@@ -10,13 +10,15 @@ Views
 -----
 
 The hand-off views of each level are GDS, a LEF abstract, Liberty at SS, TT
-and FF, the netlist, SPEF at each corner and the SDC. Each Liberty view is
-written in a session with one corner loaded, from an SDC without a driving
-cell on the clock.
+and FF, the netlist, SPEF and the SDC. The kit has one set of extraction
+rules, so one SPEF a level serves every corner. Each Liberty view is written
+in a session with one corner loaded, from an SDC without a driving cell on the
+clock. ``make handoff`` builds both levels and copies these views to
+``build/handoff``.
 
-At this stage only the placed slice's LEF abstract and Liberty views are
-built (``make top-views``, into ``build/awb_slice/views``), for the top's
-own flow. The routed views of both levels follow once the levels are routed.
+The slice's views come from its signed-off layout (run slice-20). The top's
+come from its latest routed layout, which is not signed off yet (the README
+lists what is open).
 
 Placement and pins
 ------------------
