@@ -147,6 +147,56 @@ layout does not have. Commit 52ef7e3 reads the SDC after the parasitics in
 both stages and adds an ECO stage after detailed routing; neither was in this
 run.
 
+Sign-off
+--------
+
+The whole run (``build/signoff/top-7``, 35 minutes on 8 cores) ended with
+SIGNOFF FAIL: 22 checks passed, and every check that failed stands in the
+pending list. Equivalence, crossings, structure, coverage, mutants, LVS,
+routing, grid, power, macros and the slice level (slice-20 signs off) pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-6
+     - top-7
+   * - hold at FF (ps)
+     - -29.9
+     - -24.3
+   * - hold at SS (ps)
+     - -13.5
+     - -8.9
+   * - setup at SS (ps)
+     - +45.4
+     - met
+   * - clock pin slew at TT (ps, pins over 60)
+     - 116.6, 34
+     - 133.5, 20
+   * - data slew at SS (ps, pins over 320)
+     - 477, 47
+     - 431, 53
+   * - scan outputs without a port buffer
+     - 5
+     - 4
+   * - IR drop, VDD and VSS (%)
+     - 2.37, 3.83
+     - 3.27, 5.28
+   * - DRC, M6.W.2 and V7.M7.EN.1 markers
+     - 1,400, 274
+     - 1,401, 275
+   * - rtl, registers unproved
+     - 1,070
+     - 1,070
+   * - slice level
+     - fail (slice-12)
+     - pass (slice-20)
+
+The IR drop rose with the slice's power, which is 77.2 mW in slice-20 against
+55.9 mW in slice-12, since the slice's own run now adds the specification's
+SRAM estimates. Sign-off feeds each slice's current in at the middle of its
+supply straps.
+
 Other project checks
 --------------------
 

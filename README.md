@@ -15,10 +15,11 @@ with its register file, and the pipeline stations of the long buses.
 gives SIGNOFF PASS on its whole sign-off run (run slice-20, recorded in
 `runs/signoff.csv`). The top is routed to GDS on the slice's views with no
 router violations (run top-7), and the flat design meets the insertion and
-skew caps and setup in both modes. The top does not sign off yet: one scan
-input path misses hold by 24 ps at FF, and top-6's sign-off also failed on
-clock and data slews, IR drop, two grid via rules in DRC and the RTL register
-matching. Fixes for the hold, the slews, the grid rules and the register
+skew caps and setup in both modes. The top does not sign off yet: its whole
+sign-off run (top-7) fails on one scan input path that misses hold by 24 ps
+at FF, clock and data slews, four unbuffered scan outputs, IR drop, two grid
+via rules in DRC and the RTL register matching, and passes the other 22
+checks. Fixes for the hold, the slews, the grid rules and the register
 matching are committed for the next top run and have not been routed yet. The
 IR drop stays over its limit in an estimate with the new grid and bumps.
 `signoff/pending` lists each item.
@@ -67,7 +68,7 @@ estimate.
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
 | Flat insertion delay, skew | 595 ps with derate, 100 ps | 438.7 ps, 90.3 ps | `make flat`, slice-20 and top-7 |
 | Setup and hold, both modes, flat | met | setup +0.8 ps; hold -24.3 ps at FF on one scan input path | `make flat`, slice-20 and top-7 |
-| Top static IR drop | 2.0% | VDD 2.37%, VSS 3.83% | sign-off run of top-6, c374325 |
+| Top static IR drop | 2.0% | VDD 3.27%, VSS 5.28% at the slices' 77 mW | sign-off run of top-7 |
 
 ## Open items
 
