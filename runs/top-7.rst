@@ -150,7 +150,7 @@ run.
 Sign-off
 --------
 
-The whole run (``build/signoff/top-7``, 35 minutes on 8 cores) ended with
+The whole run (``build/signoff/top-7``, 40 minutes on 8 cores) ended with
 SIGNOFF FAIL: 22 checks passed, and every check that failed stands in the
 pending list. Equivalence, crossings, structure, coverage, mutants, LVS,
 routing, grid, power, macros and the slice level (slice-20 signs off) pass.
