@@ -58,6 +58,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 # Fill goes back in after routing.
 remove_fillers
 
+# The global router finds the clock nets through the timer's clocks, so the
+# SDC is read before it starts; it is read again after the edits, below.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
@@ -145,13 +150,12 @@ dict for {sta_net slow_pins} $leaves {
 }
 
 # CONSTRAINTS
-# The SDC goes in after the SPEF and the new clock buffers. at_mean_arrival
+# The SDC is read again after the SPEF and the new clock buffers. at_mean_arrival
 # fixes each port's reference register when the SDC is read, and the routing
 # and finish stages read it before any wire was annotated. Their reference for
 # isp_clk came out 22 ps later at FF than the extracted mean, which hid the
 # hold miss on scan_in[32]. The register picked here on the old tree
 # (est_rb_req[0]) is one that the leaf edits above delay.
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

@@ -8,6 +8,13 @@ foreach corner {ss ff} {
 
 read_db $build/cts.odb
 source $platform/setRC.tcl
+
+# CONSTRAINTS
+# The global router finds the clock nets through the timer's clocks, so the SDC
+# is read before it (with no SDC it found 0 clock nets and routed the trees as
+# signals, down to M2). It is read again once the wires are estimated, below.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # CLOCK CELLS
@@ -55,10 +62,9 @@ set_global_routing_layer_adjustment M5 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
-# The SDC is read once the routed wires are estimated, since each port's budget
-# counts from the registers' mean clock arrival at the moment it is read.
+# The SDC is read again once the routed wires are estimated, since each port's
+# budget counts from the registers' mean clock arrival at the moment it is read.
 estimate_parasitics -global_routing
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
