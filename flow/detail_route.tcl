@@ -8,7 +8,6 @@ read_db $build/grt.odb
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
 check_antennas -report_file $build/antennas.rpt
 
-# The database and the DEF are written before any extraction, which would drop
-# the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
+# Written before any extraction, which would drop the router's patches. The
+# ECO stage (flow/eco.tcl) takes it from here.
+write_db $build/routed.odb

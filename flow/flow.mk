@@ -119,9 +119,21 @@ $(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/grt.stamp
 $(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/grt.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/setup.tcl flow/detail_route.tcl -- threads=$(THREADS)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.stamp
+$(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/route.stamp
 	env $(SLICE_ENV) $(call slice_timed,detail_route) $(OPENROAD) -exit -no_init \
 		-log $(SLICE_BUILD)/detail_route.log flow/detail_route.tcl
+
+# ECO
+# The last setup repair on extracted parasitics, by threshold swaps that need
+# no routing, which writes the final database and DEF.
+$(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/routed.odb FORCE
+	@$(FLOW_STAMP) $@ $< $(SLICE_SDC) flow/setup.tcl flow/eco.tcl -- threads=$(THREADS)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.stamp
+	env $(SLICE_ENV) ECO_STEP=edit $(call slice_timed,eco_edit) $(OPENROAD) -exit -no_init \
+		-log $(SLICE_BUILD)/eco_edit.log flow/eco.tcl
+	env $(SLICE_ENV) ECO_STEP=apply $(call slice_timed,eco_apply) $(OPENROAD) -exit -no_init \
+		-log $(SLICE_BUILD)/eco_apply.log flow/eco.tcl
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb
 
