@@ -169,6 +169,74 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "clock trunk: $trunk_nets nets with the double rule"
+
+# TRUNK ROWS
+# Every M8 strap carries a via stack at each M5 strap it crosses, and a stack's
+# M6 pad fills the strap's height, so an M6 track under a strap is cut every
+# 2.7 um. The slice branch and the east tap sat on the row of the VDD strap at
+# the channel centre: global route took those nets over M7 detours and the
+# east tap came out 300 ps after its driver. Every cell on a trunk net moves to
+# the nearest row clear of the straps, so that the nets start and end between
+# them.
+set strap_bands {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                lappend strap_bands [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+set row_ys {}
+foreach row [$block getRows] {
+    lappend row_ys [lindex [$row getOrigin] 1]
+}
+set row_ys [lsort -integer -unique $row_ys]
+proc clear_of_straps {low high} {
+    foreach band $::strap_bands {
+        if {$low < [lindex $band 1] && $high > [lindex $band 0]} {
+            return 0
+        }
+    }
+    return 1
+}
+set trunk_cells {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            dict set trunk_cells [$inst getName] $inst
+        }
+    }
+}
+set moved 0
+dict for {name inst} $trunk_cells {
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {[clear_of_straps [$box yMin] [$box yMax]]} continue
+    set best ""
+    foreach y $row_ys {
+        if {abs($y - [$box yMin]) > 3 * $dbu} continue
+        if {![clear_of_straps $y [expr {$y + $height}]]} continue
+        if {$best eq "" || abs($y - [$box yMin]) < abs($best - [$box yMin])} {
+            set best $y
+        }
+    }
+    if {$best eq ""} continue
+    $inst setLocation [$box xMin] $best
+    incr moved
+}
+detailed_placement -max_displacement {5 5}
+set left 0
+dict for {name inst} $trunk_cells {
+    set box [$inst getBBox]
+    if {![clear_of_straps [$box yMin] [$box yMax]]} {
+        incr left
+    }
+}
+puts "trunk rows: [dict size $trunk_cells] cells, $moved moved off the M8 straps, $left still under one"
 global_connect
 
 write_db $build/cts.odb
