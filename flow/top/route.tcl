@@ -68,14 +68,36 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-repair_design
+
+# EDITS
+# Port buffers and split clock leaves go in here, on global-route wires, so
+# that detailed routing takes them with everything else. In top-7 they were
+# missing at sign-off (four scan outputs without a port buffer, clock pins at
+# 133.5 ps against 60 at TT). Clock pin slew is judged at TT, about 9% below
+# SS on these leaves, and extraction read slews up to 12% above global route
+# in the slice, so the leaves are split at 50 ps at SS.
+# The leaves go first, since the timer's slews are stale once the database is
+# edited directly, as the port buffers are. The new nets are routed before the
+# next estimate.
+source $::env(FLOW_DIR)/top/edits.tcl
+global_route -start_incremental
+puts "clock leaf buffers: [split_clock_leaves 50]"
+puts "port buffers: [add_port_buffers]"
+detailed_placement -max_displacement {60 90}
+global_route -end_incremental -congestion_report_file $build/congestion_edits.rpt
+estimate_parasitics -global_routing
+
+# Extraction read data slews up to 431 ps at SS against the library's 320 on
+# station nets in top-7, where this repair had no margin.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {60 90}
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+# Extraction read hold about 8 ps worse than global route in the slice.
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {60 90}
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt

@@ -115,7 +115,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # Global route and repair, then detailed route and fill, which write the final
 # database and DEF.
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_SLICE_LIBS) FORCE
-	@$(FLOW_STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl flow/top/route.tcl \
+	@$(FLOW_STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl flow/top/route.tcl flow/top/edits.tcl \
 		flow/top/clock_balance.tcl flow/report.tcl flow/top/stage_report.tcl -- threads=$(THREADS)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
@@ -131,9 +131,8 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 		-log $(TOP_BUILD)/detail_route.log flow/top/detail_route.tcl
 
 # ECO
-# Port buffers, split clock leaves, slew and hold repair on the extracted
-# layout, then the router in a run of its own, and fill. It writes the final
-# database and DEF.
+# Setup and hold repair on the extracted layout by threshold swaps, which need
+# no routing. It writes the final database and DEF.
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl \
 		flow/top/eco.tcl -- threads=$(THREADS)
@@ -141,8 +140,8 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.stamp
 	env $(TOP_ENV) ECO_STEP=edit $(call top_timed,eco_edit) $(OPENROAD) -exit -no_init \
 		-log $(TOP_BUILD)/eco_edit.log flow/top/eco.tcl
-	env $(TOP_ENV) ECO_STEP=route $(call top_timed,eco_route) $(OPENROAD) -exit -no_init \
-		-log $(TOP_BUILD)/eco_route.log flow/top/eco.tcl
+	env $(TOP_ENV) ECO_STEP=apply $(call top_timed,eco_apply) $(OPENROAD) -exit -no_init \
+		-log $(TOP_BUILD)/eco_apply.log flow/top/eco.tcl
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
 

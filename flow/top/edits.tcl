@@ -1,0 +1,131 @@
+# Netlist edits of the top's routing stage, made on global-route parasitics
+# before its repairs: clock leaves split where their far sinks see a slow
+# edge, and a buffer on every port that drives or is driven by logic.
+
+# Register clock pins over a slew limit in ps, at any corner loaded.
+proc clock_pins_over {limit} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $limit} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# CLOCK LEAVES
+# A leaf that reaches registers far from its buffer gives them a slow edge
+# (116.6 ps at TT on the u_cfg_st1 registers, 100 um west of their buffer, and
+# 133.5 ps on u_cam0_st0 in top-7). The sinks on each side of the buffer, along
+# the leaf's longer axis, get a buffer of their own at their centre when that
+# side is over the limit. Returns the number of buffers added.
+proc split_clock_leaves {limit} {
+    set leaf_buffer BUFx4_ASAP7_75t_SL
+    set added 0
+    set leaves {}
+    foreach pin [clock_pins_over $limit] {
+        dict lappend leaves [get_nets -of_objects $pin] $pin
+    }
+    dict for {sta_net slow_pins} $leaves {
+        set net [sta::sta_to_db_net $sta_net]
+        set name [$net getName]
+        set driver [[[$net getFirstOutput] getInst] getBBox]
+        set driver_x [expr {([$driver xMin] + [$driver xMax]) / 2}]
+        set driver_y [expr {([$driver yMin] + [$driver yMax]) / 2}]
+        set sinks {}
+        foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+            set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+            lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        foreach side {low high} {
+            set group {}
+            set slow 0
+            set sum_x 0
+            set sum_y 0
+            foreach sink $sinks {
+                lassign $sink pin x y
+                set offset [expr {$wide ? $x - $driver_x : $y - $driver_y}]
+                if {($side eq "low") != ($offset < 0)} continue
+                if {$pin in $slow_pins} {
+                    set slow 1
+                }
+                lappend group $pin
+                incr sum_x $x
+                incr sum_y $y
+            }
+            if {!$slow} continue
+            set count [llength $group]
+            set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] \
+                [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+            insert_buffer -buffer_cell $leaf_buffer -load_pins $group -location $location \
+                -buffer_name leaf_split_$added -net_name ${name}_split
+            set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $group 0]]]
+            $new_net setSigType CLOCK
+            puts "clock leaf $name: $count sinks on the $side side to leaf_split_$added at $location"
+            incr added
+        }
+    }
+    return $added
+}
+
+# PORT BUFFERS
+# Every port that switches needs a buffer of its own. The scan stitch joins
+# the chain outputs straight to the last flop, which also feeds logic, so the
+# buffer goes between that net and the port. Returns the number added.
+proc add_port_buffers {} {
+    set block [ord::get_db_block]
+    set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        set logic 0
+        foreach iterm $iterms {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match TIE* $master]} {
+                set logic 0
+                break
+            }
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                set facing [$iterm isOutputSignal]
+            } else {
+                set facing [$iterm isInputSignal]
+            }
+            if {$facing && ![string match BUF* $master]} {
+                set logic 1
+            }
+        }
+        if {!$logic} continue
+
+        set port [$bterm getName]
+        set suffix [string map {[ _ ] {}} $port]
+        set buffer [odb::dbInst_create $block $port_buffer port_buffer_$suffix]
+        $bterm disconnect
+        set port_net [odb::dbNet_create $block port_net_$suffix]
+        $bterm connect $port_net
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        } else {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+        set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "port buffer on $port ([$bterm getIoType])"
+        incr added
+    }
+    return $added
+}
