@@ -298,6 +298,30 @@ taps and macros over the core.
      - 0
      - 0
      - :doc:`slice-19`
+   * - slice-21
+     - 6a3a85e, M5 straps at 2.7 um
+     - global route
+     - 29,649
+     - 4,202
+     - 57.8
+     - 17.6
+     - 0.0
+     - 8.1
+     - 0
+     - not run
+     - :doc:`slice-21`
+   * - slice-21
+     - 6a3a85e, M5 straps at 2.7 um
+     - detailed route and ECO
+     - 29,649
+     - 4,202
+     - 57.8
+     - 0.5
+     - 0.0
+     - 1.8
+     - 0
+     - 0
+     - :doc:`slice-21`
 
 From slice-6 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree. Where global routing stopped with overflow, the timing

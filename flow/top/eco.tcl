@@ -90,26 +90,40 @@ set setup_margin 5
 set hold_margin 3
 set swaps {}
 
+# The cells that drive a pin on the paths ending under a margin, worst first,
+# each with the name of its output pin. A swap updates the timer and leaves
+# the paths it returned dangling, so they are read out before any swap.
+proc path_cells {delay scene margin} {
+    set cells {}
+    foreach end [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin \
+        -group_path_count 200 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![dict exists $cells [$inst getName]]} {
+                dict set cells [$inst getName] [list $inst [get_full_name $pin]]
+            }
+        }
+    }
+    return $cells
+}
+
 # SETUP
 # Every cell on a path under the margin takes its SLVT twin, worst paths
 # first, until no path is under it or nothing is left to swap.
 for {set round 0} {$round < 10} {incr round} {
-    set ends [find_timing_paths -path_delay max -scenes ss -slack_max $setup_margin \
-        -group_path_count 200 -endpoint_path_count 1]
-    if {![llength $ends]} break
+    set cells [path_cells max ss $setup_margin]
+    if {![dict size $cells]} break
     set swapped 0
-    foreach end $ends {
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set master [twin $inst faster]
-            if {$master eq ""} continue
-            $inst swapMaster $master
-            dict set swaps [$inst getName] [$master getName]
-            incr swapped
-        }
+    dict for {name cell} $cells {
+        set inst [lindex $cell 0]
+        set master [twin $inst faster]
+        if {$master eq ""} continue
+        $inst swapMaster $master
+        dict set swaps $name [$master getName]
+        incr swapped
     }
-    puts "eco setup round $round: [llength $ends] paths under $setup_margin ps, $swapped swaps"
+    puts "eco setup round $round: [dict size $cells] cells on paths under $setup_margin ps, $swapped swaps"
     if {!$swapped} break
 }
 
@@ -117,27 +131,23 @@ for {set round 0} {$round < 10} {incr round} {
 # A cell on a path under the hold margin takes its slower twin when its own
 # setup slack stays over the setup margin, and goes back otherwise.
 for {set round 0} {$round < 10} {incr round} {
-    set ends [find_timing_paths -path_delay min -scenes ff -slack_max $hold_margin \
-        -group_path_count 200 -endpoint_path_count 1]
-    if {![llength $ends]} break
+    set cells [path_cells min ff $hold_margin]
+    if {![dict size $cells]} break
     set swapped 0
-    foreach end $ends {
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set old [$inst getMaster]
-            set master [twin $inst slower]
-            if {$master eq ""} continue
-            $inst swapMaster $master
-            if {[get_property $pin slack_max] < $setup_margin} {
-                $inst swapMaster $old
-                continue
-            }
-            dict set swaps [$inst getName] [$master getName]
-            incr swapped
+    dict for {name cell} $cells {
+        lassign $cell inst pin
+        set old [$inst getMaster]
+        set master [twin $inst slower]
+        if {$master eq ""} continue
+        $inst swapMaster $master
+        if {[catch {get_property [get_pins $pin] slack_max} slack] || $slack < $setup_margin} {
+            $inst swapMaster $old
+            continue
         }
+        dict set swaps $name [$master getName]
+        incr swapped
     }
-    puts "eco hold round $round: [llength $ends] paths under $hold_margin ps, $swapped swaps"
+    puts "eco hold round $round: [dict size $cells] cells on paths under $hold_margin ps, $swapped swaps"
     if {!$swapped} break
 }
 
