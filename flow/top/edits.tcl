@@ -2,10 +2,12 @@
 # before its repairs: clock leaves split where their far sinks see a slow
 # edge, and a buffer on every port that drives or is driven by logic.
 
-# Register clock pins over a slew limit in ps, at any corner loaded.
+# Register clock pins over a slew limit in ps, at any corner loaded. The
+# slices' clock pins are left out: their branch is built and held by hand.
 proc clock_pins_over {limit} {
     set found {}
     foreach pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
         if {[get_property $pin slew_max] > $limit} {
             lappend found $pin
         }
@@ -28,6 +30,7 @@ proc split_clock_leaves {limit} {
     }
     dict for {sta_net slow_pins} $leaves {
         set net [sta::sta_to_db_net $sta_net]
+        if {[$net isDoNotTouch]} continue
         set name [$net getName]
         set driver [[[$net getFirstOutput] getInst] getBBox]
         set driver_x [expr {([$driver xMin] + [$driver xMax]) / 2}]

@@ -79,8 +79,11 @@ sta::set_gated_clk_checks_enabled 1
 # The leaves go first, since the timer's slews are stale once the database is
 # edited directly, as the port buffers are. The new nets are routed before the
 # next estimate.
+# The placer has to be set up before insert_buffer legalizes a buffer (it
+# divided by zero otherwise); the cells are legal, so nothing moves.
 source $::env(FLOW_DIR)/top/edits.tcl
 global_route -start_incremental
+detailed_placement -max_displacement {60 90}
 puts "clock leaf buffers: [split_clock_leaves 50]"
 puts "port buffers: [add_port_buffers]"
 detailed_placement -max_displacement {60 90}
