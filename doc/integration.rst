@@ -16,7 +16,7 @@ in a session with one corner loaded, from an SDC without a driving cell on the
 clock. ``make handoff`` builds both levels and copies these views to
 ``build/handoff``.
 
-The slice's views come from its signed-off layout (run slice-20). The top's
+The slice's views come from its signed-off layout (run slice-21). The top's
 come from its latest routed layout, which is not signed off yet (the README
 lists what is open).
 

@@ -6,7 +6,7 @@ SIGNOFF_VERDICTS := $(SIGNOFF_LOGS)/verdicts.txt
 HANDOFF := build/handoff
 TOP_VIEWS := $(TOP_BUILD)/views
 
-.PHONY: signoff signoff-builds signoff-checks handoff handoff-copy top-views-routed
+.PHONY: signoff signoff-builds signoff-checks signoff-own handoff handoff-copy top-views-routed
 
 # BUILDS
 # Each step is a make run of its own. The slice's routed view rules are chosen
@@ -32,17 +32,24 @@ signoff_check = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&
 SIGNOFF_OWN_CHECKS := flat-timing flat-clock slvt-share top-channels bump-sources scan-sim-slice scan-sim-top \
 	reset-sim latency-sim slice-check
 
+# The two sign-off runs and the sequence of the project's own checks run side
+# by side, since the top's run alone takes about 40 minutes.
 signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_level,awb_slice)
-	@$(call signoff_level,awb_top)
-	@$(foreach check,$(SIGNOFF_OWN_CHECKS),echo "running $(check)"; $(call signoff_check,$(check));)
+	@$(MAKE) --no-print-directory -j3 signoff-level-awb_slice signoff-level-awb_top signoff-own
 	@echo
 	@printf "%-16s %-8s %s\n" check verdict log
 	@while read -r name result log; do printf "%-16s %-8s %s\n" "$$name" "$$result" "$$log"; done < $(SIGNOFF_VERDICTS)
 	@if grep -qv " PASS " $(SIGNOFF_VERDICTS); then echo "PROJECT SIGNOFF FAIL: $$(grep -cv ' PASS ' $(SIGNOFF_VERDICTS)) of $$(wc -l < $(SIGNOFF_VERDICTS)) did not pass"; exit 1; fi
 	@echo "PROJECT SIGNOFF PASS: $$(wc -l < $(SIGNOFF_VERDICTS)) checks"
+
+signoff-level-%:
+	@echo "running signoff on $*"
+	@$(call signoff_level,$*)
+
+signoff-own:
+	@$(foreach check,$(SIGNOFF_OWN_CHECKS),echo "running $(check)"; $(call signoff_check,$(check));)
 
 signoff: signoff-builds
 	$(MAKE) --no-print-directory signoff-checks

@@ -54,10 +54,10 @@ estimate.
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
 | ISP clock, top placed | 0.943 ns | WNS +38.1 ps | top-7, d7e1bba |
 | ISP clock, top routed and extracted | 0.943 ns | setup +64.0 ps at SS, hold -5.9 ps at FF (flow's own report) | top-7, d7e1bba |
-| ISP clock, slice routed and extracted | 0.943 ns | setup +0.8 ps at SS, hold +4.5 ps at FF | sign-off run of slice-20, edb1cde |
-| Slice insertion and register skew | 250 ps and 40 ps before derate | 172 ps from the pin and 36 ps | slice-20, edb1cde |
-| Slice static IR drop | 1.0% | 0.51% with the SRAM power estimates | sign-off run of slice-20, edb1cde |
-| Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-20, edb1cde |
+| ISP clock, slice routed and extracted | 0.943 ns | setup +0.5 ps at SS, hold +3.2 ps at FF | sign-off run of slice-21, 186973e |
+| Slice insertion and register skew | 250 ps and 40 ps before derate | 171 ps from the pin and 36 ps | slice-21, 186973e |
+| Slice static IR drop | 1.0% | 0.23% with the SRAM power estimates | sign-off run of slice-21, 186973e |
+| Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-21, 186973e |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
 | SLVT share | at most 35% per level | 6.9% slice, 1.6% top, routed | `make slvt-share`, slice-20 and top-7 |
