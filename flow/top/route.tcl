@@ -48,6 +48,26 @@ proc hold_clock_cells {} {
 }
 hold_clock_cells
 
+# EDITS
+# Port buffers and split clock leaves go in before global route, so that both
+# routers take them with everything else. In top-7 they were missing at
+# sign-off (four scan outputs without a port buffer, clock pins at 133.5 ps
+# against 60 at TT). The leaves are judged on placement parasitics: clock pin
+# slew is judged at TT, about 9% below SS on these leaves, and routed wires
+# read slower than this estimate, so the limit is 45 ps at SS. Made after
+# global route, under its incremental mode, the edits left every repeater of
+# the next repair to a fresh global route of its net, and that repair ran
+# for over 30 minutes without finishing. The placer is set up before
+# insert_buffer legalizes a buffer (it divided by zero otherwise); the cells
+# are legal, so that first call moves nothing.
+source $::env(FLOW_DIR)/top/edits.tcl
+estimate_parasitics -placement
+detailed_placement -max_displacement {60 90}
+puts "clock leaf buffers: [split_clock_leaves 45]"
+puts "port buffers: [add_port_buffers]"
+detailed_placement -max_displacement {60 90}
+check_placement -verbose
+
 # GLOBAL ROUTE
 # Signals on M2 to M7 and the clock on M4 to M7. M1 carries only the cells' own
 # pins and the rails, and M8 and M9 only the grid. M2 and M3 are kept well
@@ -68,27 +88,6 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-
-# EDITS
-# Port buffers and split clock leaves go in here, on global-route wires, so
-# that detailed routing takes them with everything else. In top-7 they were
-# missing at sign-off (four scan outputs without a port buffer, clock pins at
-# 133.5 ps against 60 at TT). Clock pin slew is judged at TT, about 9% below
-# SS on these leaves, and extraction read slews up to 12% above global route
-# in the slice, so the leaves are split at 50 ps at SS.
-# The leaves go first, since the timer's slews are stale once the database is
-# edited directly, as the port buffers are. The new nets are routed before the
-# next estimate.
-# The placer has to be set up before insert_buffer legalizes a buffer (it
-# divided by zero otherwise); the cells are legal, so nothing moves.
-source $::env(FLOW_DIR)/top/edits.tcl
-global_route -start_incremental
-detailed_placement -max_displacement {60 90}
-puts "clock leaf buffers: [split_clock_leaves 50]"
-puts "port buffers: [add_port_buffers]"
-detailed_placement -max_displacement {60 90}
-global_route -end_incremental -congestion_report_file $build/congestion_edits.rpt
-estimate_parasitics -global_routing
 
 # Extraction read data slews up to 431 ps at SS against the library's 320 on
 # station nets in top-7, where this repair had no margin.
