@@ -54,17 +54,22 @@ hold_clock_cells
 # sign-off (four scan outputs without a port buffer, clock pins at 133.5 ps
 # against 60 at TT). The leaves are judged on placement parasitics: clock pin
 # slew is judged at TT, about 9% below SS on these leaves, and routed wires
-# read slower than this estimate, so the limit is 45 ps at SS. Made after
-# global route, under its incremental mode, the edits left every repeater of
-# the next repair to a fresh global route of its net, and that repair ran
-# for over 30 minutes without finishing. The placer is set up before
-# insert_buffer legalizes a buffer (it divided by zero otherwise); the cells
-# are legal, so that first call moves nothing.
+# read slower than this estimate, so the limit is 45 ps at SS. The placer is
+# set up before insert_buffer legalizes a buffer (it divided by zero
+# otherwise); the cells are legal, so that first call moves nothing.
 source $::env(FLOW_DIR)/top/edits.tcl
 estimate_parasitics -placement
 detailed_placement -max_displacement {60 90}
 puts "clock leaf buffers: [split_clock_leaves 45]"
 puts "port buffers: [add_port_buffers]"
+
+# SLEW MARGIN
+# Extraction read data slews up to 431 ps at SS against the library's 320 on
+# station nets in top-7. The margin is taken here, on placement parasitics:
+# on global-route parasitics every repeater of the repair has its net routed
+# again (a FastRoute run with a full overflow scan each), and with the margin
+# that repair ran for over 30 minutes without finishing, twice.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement {60 90}
 check_placement -verbose
 
@@ -89,9 +94,7 @@ read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Extraction read data slews up to 431 ps at SS against the library's 320 on
-# station nets in top-7, where this repair had no margin.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {60 90}
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
