@@ -517,6 +517,18 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations
      - :doc:`top-7`
+   * - top-8
+     - d7e1bba with the flow of ab3767e, views of slice-21
+     - cts
+     - 28,619
+     - 4,599
+     - 82.3
+     - 12.5
+     - 0.0
+     - 2.8
+     - not routed
+     - not run
+     - :doc:`top-8`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

@@ -9,20 +9,23 @@ SRAMs. The top (`awb_top`) holds the estimator, which reads each slice at its
 end of frame and sends R and B gains back to the camera, an AHB-Lite slave
 with its register file, and the pipeline stations of the long buses.
 
-<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-7): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
+<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-7, on slice-20): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
 **Status: not signed off.** The slice (`awb_slice`) is routed to GDS and
-gives SIGNOFF PASS on its whole sign-off run (run slice-20, recorded in
-`runs/signoff.csv`). The top is routed to GDS on the slice's views with no
-router violations (run top-7), and the flat design meets the insertion and
-skew caps and setup in both modes. The top does not sign off yet: its whole
-sign-off run (top-7) fails on one scan input path that misses hold by 24 ps
-at FF, clock and data slews, four unbuffered scan outputs, IR drop, two grid
-via rules in DRC and the RTL register matching, and passes the other 22
-checks. Fixes for the hold, the slews, the grid rules and the register
-matching are committed for the next top run and have not been routed yet. The
-IR drop stays over its limit in an estimate with the new grid and bumps.
-`signoff/pending` lists each item.
+gives SIGNOFF PASS on its whole sign-off run (run slice-21, recorded in
+`runs/signoff.csv`). Its M5 supply straps are now 2.7 um apart per net,
+since the top's sign-off feeds each slice's current in at the middle of these
+pins, and an ECO stage after routing closes setup by threshold swaps. The
+top's last whole sign-off run is top-7, on the views of the earlier slice-20:
+it failed on one scan input path that misses hold by 24 ps at FF, clock and
+data slews, four unbuffered scan outputs, IR drop, two grid via rules in DRC
+and the RTL register matching, and passed the other 22 checks. The fixes for
+all of these are committed (the routing stage now finds the clock nets, makes
+the port buffers, clock leaf splits and a slew margin before global route,
+and the ECO stage swaps thresholds for setup and hold), but no top has been
+routed on slice-21's views yet: `runs/top-8.rst` lists the five attempts that
+stopped at global route and what each fixed. `signoff/pending` lists each
+open item.
 
 ## RTL freeze
 
@@ -68,20 +71,24 @@ estimate.
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
 | Flat insertion delay, skew | 595 ps with derate, 100 ps | 438.7 ps, 90.3 ps | `make flat`, slice-20 and top-7 |
 | Setup and hold, both modes, flat | met | setup +0.8 ps; hold -24.3 ps at FF on one scan input path | `make flat`, slice-20 and top-7 |
-| Top static IR drop | 2.0% | VDD 3.27%, VSS 5.28% at the slices' 77 mW | sign-off run of top-7 |
+| Top static IR drop | 2.0% | VDD 3.27%, VSS 5.28% at the slices' 77 mW; floorplan estimate with slice-21's straps 1.66% and 1.61% | sign-off run of top-7; runs/slice-21.rst |
 
 ## Open items
 
-- Top hold: the scan input path `scan_in[32]` to `u_gain1_st0` misses by
-  24 ps at FF in flat timing. The routing and finish stages read the SDC
-  before the wires were annotated; they now read it after, and an ECO stage
-  repairs what is left (commit 52ef7e3, not yet run through its route step).
-- Top slews, IR drop, grid DRC and RTL register matching, as measured in
-  top-6 (runs/top-6.rst). The ECO stage, the grid with eight-row via stacks,
-  the centred bumps and the synthesis fix (commits dad53d9 and 52ef7e3) are
-  for the next run. An IR estimate at the floorplan still reads 2.59% and
-  2.53%, since sign-off feeds each slice's current in at the middle of its
-  supply straps.
+- The top is not routed on slice-21's views. Its routing stage, with the
+  fixes for every check that top-7's sign-off failed, has not run to the end
+  (runs/top-8.rst). Global route of the current grid takes 20 to 40 minutes
+  and its result varies from one netlist edit to the next.
+- Top IR drop: top-7 read 3.27% and 5.28%. With the slice's M5 straps at
+  2.7 um a floorplan estimate reads 1.66% and 1.61% against 2.0%; the top's
+  own cells are left out of that estimate.
+- The east tap of the top's clock tree read 300 ps after its driver at FF on
+  global-route parasitics of slice-20's top. After the trunk cells moved off
+  the M8 strap rows, a scratch route still read 221.5 ps at SS on the wire
+  buffer ahead of it (runs/top-8.rst).
+- The slice's ECO stage reads a timing path after swapping cells on it, which
+  crashed the top's copy of the same loop; the top's stage now collects the
+  cells first, the slice's does not yet (it ran through on slice-21).
 - The top is 38% over its cell estimate (runs/locus_edges.rst).
 - Surviving mutants are listed in the verification note.
 
