@@ -51,3 +51,19 @@ carries the fix of.
   before global route and was just as slow. The margin repair now runs before
   global route, on placement parasitics, after the edits (28 leaf buffers and
   6 port buffers), and the repair after global route is top-7's.
+
+Where it stands
+---------------
+
+The run of ab3767e finished global route with no overflow (10.95% of the
+resources, 838,750 um) after 21 minutes and then stayed in the plain
+repair_design of top-7 for over 15 minutes, in the same loop as before: a
+stack of the process showed FastRoute's overflow scan under
+``updateDirtyRoutes``, called for each new repeater. The router works on
+0.57 um cells, 980 by 612 of them on this die (the detailed router's
+GCELLGRID of top-7), so every repeater costs a scan of about 600,000 cells
+on seven layers, ten times the slice's grid. On slice-20's views the same
+repair finished (451 buffers in 315 nets); on slice-21's it did not within
+the time of this record. A coarser cell grid for the top's global route, or
+the repairs on placement parasitics followed by one incremental route, are
+the next things to try.

@@ -78,7 +78,10 @@ estimate.
 - The top is not routed on slice-21's views. Its routing stage, with the
   fixes for every check that top-7's sign-off failed, has not run to the end
   (runs/top-8.rst). Global route of the current grid takes 20 to 40 minutes
-  and its result varies from one netlist edit to the next.
+  and its result varies from one netlist edit to the next. On global-route
+  parasitics every repeater of a repair re-runs the router's overflow scan
+  over its 980 by 612 cell grid, so the repairs after global route did not
+  finish on slice-21's views.
 - Top IR drop: top-7 read 3.27% and 5.28%. With the slice's M5 straps at
   2.7 um a floorplan estimate reads 1.66% and 1.61% against 2.0%; the top's
   own cells are left out of that estimate.
