@@ -63,7 +63,7 @@ estimate.
 | Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-21, 186973e |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
-| SLVT share | at most 35% per level | 6.9% slice, 1.6% top, routed | `make slvt-share`, slice-20 and top-7 |
+| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make slvt-share`, slice-21 and top-7 |
 | Slice utilization at floorplan | 53% | 53.0% | CI floorplan check, 8f21f66 |
 | Channels between slices | at most 12 um | 11.976 um | `make top-channels`, top-7 |
 | Block outline | near 1.6:1 | 558.8 x 349.1 um (1.60:1) | top-7 |
@@ -80,8 +80,8 @@ estimate.
   (runs/top-8.rst). Global route of the current grid takes 20 to 40 minutes
   and its result varies from one netlist edit to the next. On global-route
   parasitics every repeater of a repair re-runs the router's overflow scan
-  over its 980 by 612 cell grid, so the repairs after global route did not
-  finish on slice-21's views.
+  over its 980 by 612 cell grid, and the repair after global route on
+  slice-21's views had not finished after 15 minutes when it was stopped.
 - Top IR drop: top-7 read 3.27% and 5.28%. With the slice's M5 straps at
   2.7 um a floorplan estimate reads 1.66% and 1.61% against 2.0%; the top's
   own cells are left out of that estimate.
