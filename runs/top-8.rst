@@ -67,3 +67,13 @@ repair finished (451 buffers in 315 nets); on slice-21's it did not within
 the time of this record. A coarser cell grid for the top's global route, or
 the repairs on placement parasitics followed by one incremental route, are
 the next things to try.
+
+A scratch variant of the stage (not committed) ran the repairs after global
+route on placement parasitics instead. repair_design took 7 s and found
+nothing, setup repair found no violation, and hold repair found 1,856
+endpoints down to -75.9 ps at FF (worst ``u_rbd3_st.q[1]``) and inserted
+4,424 hold buffers; the detailed placement that follows then crashed in the
+global router's callback (``addDirtyNet`` under ``setOrient``). Placement
+parasitics are therefore no substitute as they stand: the hold figure on them
+is far from the clock tree stage's +2.8 ps, which the leaf splits made
+before global route may explain and which has not been looked at.
