@@ -19,7 +19,9 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/final.spef
+}
 
 # REPORTS
 source $::env(FLOW_DIR)/report.tcl

@@ -127,13 +127,13 @@ $(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/route.stamp
 # The last setup repair on extracted parasitics, by threshold swaps that need
 # no routing, which writes the final database and DEF.
 $(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/routed.odb FORCE
-	@$(FLOW_STAMP) $@ $< $(SLICE_SDC) flow/setup.tcl flow/eco.tcl -- threads=$(THREADS)
+	@$(FLOW_STAMP) $@ $< $(SLICE_SDC) flow/setup.tcl flow/eco_steps.tcl flow/eco.tcl -- threads=$(THREADS)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.stamp
-	env $(SLICE_ENV) ECO_STEP=edit $(call slice_timed,eco_edit) $(OPENROAD) -exit -no_init \
-		-log $(SLICE_BUILD)/eco_edit.log flow/eco.tcl
-	env $(SLICE_ENV) ECO_STEP=apply $(call slice_timed,eco_apply) $(OPENROAD) -exit -no_init \
-		-log $(SLICE_BUILD)/eco_apply.log flow/eco.tcl
+	env $(SLICE_ENV) ECO_STEP=extract $(call slice_timed,eco_extract) $(OPENROAD) -exit -no_init \
+		-log $(SLICE_BUILD)/eco_extract.log flow/eco.tcl
+	env $(SLICE_ENV) ECO_STEP=repair $(call slice_timed,eco_repair) $(OPENROAD) -exit -no_init \
+		-log $(SLICE_BUILD)/eco_repair.log flow/eco.tcl
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb
 

@@ -31,3 +31,16 @@ proc read_physical_views {} {
         read_lef $platform/lef/$macro.lef
     }
 }
+
+# FILL
+# Each Vt has its own filler, since a gap next to an LVT or SLVT cell takes
+# that cell's implant.
+proc place_fillers {} {
+    set cells {}
+    foreach vt {R L SL} {
+        foreach cell {FILLER FILLERxp5} {
+            lappend cells ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $cells
+}

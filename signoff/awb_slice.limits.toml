@@ -24,3 +24,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_cells_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 53% starting utilization gives 115.182 x 167.400 um (19,281 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 19380

@@ -72,3 +72,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_gain_latency_cycles"
 max = 40000
+
+# Outline at RTL freeze: two rows of four slices, 12 um channels and the east region give 558.846 x 349.110 um (195,099 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 196100

@@ -11,15 +11,7 @@ check_antennas -report_file $build/antennas.rpt
 # the router's way and its first pass took 26 minutes at 17.6 GB. Fillers
 # have only the rails, which the grid has drawn already, so they cannot touch
 # a routed wire. Decaps have M1 shapes of their own and stay out of the top.
-# Each Vt has its own filler, since a gap next to an LVT or SLVT cell takes
-# that cell's implant.
-set fill_cells {}
-foreach vt {R L SL} {
-    foreach cell {FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_cells
+place_fillers
 check_placement -verbose
 global_connect
 

@@ -139,3 +139,61 @@ proc add_port_buffers {} {
     }
     return $added
 }
+
+# HOLD BUFFERS
+# A buffer goes in front of each endpoint under its hold margin at FF, beside
+# the endpoint, as long as the endpoint's setup slack at SS can pay for it.
+# The slices' input pins have a margin of their own. A few rounds, since one
+# buffer (about 12 ps at FF) may not be enough. The endpoints of a round are
+# read out before any insertion, which leaves the timer's paths dangling.
+# Returns the number of buffers added.
+proc insert_hold_buffers {margin slice_margin setup_margin} {
+    set buffer_cell BUFx2_ASAP7_75t_R
+    set block [ord::get_db_block]
+    set added 0
+    set skipped {}
+    for {set round 0} {$round < 4} {incr round} {
+        set ends {}
+        foreach end [find_timing_paths -path_delay min -scenes ff \
+            -slack_max [expr {max($margin, $slice_margin)}] -group_path_count 2000 -endpoint_path_count 1] {
+            lappend ends [get_full_name [get_property $end endpoint]] [get_property $end slack]
+        }
+        set inserted 0
+        foreach {name slack} $ends {
+            set wanted [expr {[string match u_slice*/* $name] ? $slice_margin : $margin}]
+            if {$slack >= $wanted || [dict exists $skipped $name]} continue
+            set pin [sta::find_pin $name]
+            set iterm [expr {$pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+            if {$iterm eq "NULL"} {
+                dict set skipped $name port
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup < $setup_margin + 40} {
+                dict set skipped $name [format "setup slack %.1f" $setup]
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [$box xCenter]
+                set y [$box yCenter]
+            }
+            set index 0
+            while {[$block findInst hold_buffer_$index] ne "NULL"} {
+                incr index
+            }
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name hold_buffer_$index -net_name hold_buffer_net_$index
+            incr inserted
+        }
+        puts "hold buffers, round $round: $inserted"
+        incr added $inserted
+        if {!$inserted} break
+    }
+    dict for {name reason} $skipped {
+        puts "hold buffers: none for $name ($reason)"
+    }
+    return $added
+}

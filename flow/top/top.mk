@@ -132,23 +132,28 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 
 # ECO
 # Setup and hold repair on the extracted layout by threshold swaps, which need
-# no routing. It writes the final database and DEF.
+# no routing. With TOP_ECO_BUFFERS=1 it adds slew and hold buffers and routes
+# again, which takes as long as the routing stage. It writes the final
+# database and DEF.
+TOP_ECO_BUFFERS ?= 0
+
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl \
-		flow/top/eco.tcl -- threads=$(THREADS)
+		flow/eco_steps.tcl flow/top/edits.tcl flow/top/eco.tcl -- threads=$(THREADS) buffers=$(TOP_ECO_BUFFERS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.stamp
-	env $(TOP_ENV) ECO_STEP=edit $(call top_timed,eco_edit) $(OPENROAD) -exit -no_init \
-		-log $(TOP_BUILD)/eco_edit.log flow/top/eco.tcl
-	env $(TOP_ENV) ECO_STEP=apply $(call top_timed,eco_apply) $(OPENROAD) -exit -no_init \
-		-log $(TOP_BUILD)/eco_apply.log flow/top/eco.tcl
+	env $(TOP_ENV) ECO_STEP=extract $(call top_timed,eco_extract) $(OPENROAD) -exit -no_init \
+		-log $(TOP_BUILD)/eco_extract.log flow/top/eco.tcl
+	env $(TOP_ENV) ECO_STEP=repair ECO_BUFFERS=$(TOP_ECO_BUFFERS) $(call top_timed,eco_repair) $(OPENROAD) -exit -no_init \
+		-log $(TOP_BUILD)/eco_repair.log flow/top/eco.tcl
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
 
 # FINISH
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/final.odb $(TOP_SLICE_LIBS) FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/final.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl \
-		flow/top/finish.tcl flow/report.tcl flow/top/stage_report.tcl flow/route_picture.py
+		flow/top/finish.tcl flow/top/clock_balance.tcl flow/report.tcl flow/top/stage_report.tcl \
+		flow/route_picture.py
 
 $(TOP_BUILD)/final.spef: $(TOP_BUILD)/finish.stamp
 	env $(TOP_ENV) $(call top_timed,finish) $(OPENROAD) -exit -no_init -log $(TOP_BUILD)/finish.log \
