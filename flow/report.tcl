@@ -21,14 +21,88 @@ proc spread {arrivals scene} {
 }
 
 # Setup counts at SS and hold at FF, as sign-off does.
-proc write_report {stage} {
-    global build
-    set report $build/${stage}_timing.rpt
+proc write_timing_report {report} {
     report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 1 > $report
     report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 >> $report
     report_clock_skew -setup -scenes ss -digits 1 >> $report
     report_clock_skew -hold -scenes ff -digits 1 >> $report
+}
+
+proc slack_figures {} {
+    return [dict create \
+        "setup WNS ss (ps)" [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
+        "setup TNS ss (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ss max]] \
+        "hold WNS ff (ps)" [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
+        "hold TNS ff (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]] \
+        "hold WNS ss (ps)" [sta::time_sta_ui [sta::worst_slack_scene ss min]]]
+}
+
+# Taps count in the cell area as at placement, and fill and decap count nowhere.
+# Blocks (macros in the slice, slices in the top) count in the utilization only.
+proc cell_counts {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set clock_cells 0
+    set hold_cells 0
+    set slvt 0
+    set cell_area 0.0
+    set block_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set block_area [expr {$block_area + $area}]
+            continue
+        }
+        if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+        set cell_area [expr {$cell_area + $area}]
+        if {[$master getType] eq "CORE_WELLTAP"} continue
+        incr cells
+        if {[string match clkbuf_* [$inst getName]] || [string match ICG* [$master getName]]} {
+            incr clock_cells
+        }
+        if {[string match hold* [$inst getName]]} {
+            incr hold_cells
+        }
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    return [dict create cells $cells clock_cells $clock_cells hold_cells $hold_cells slvt $slvt \
+        cell_area $cell_area block_area $block_area core_area $core_area]
+}
+
+proc cell_figures {} {
+    set counts [cell_counts]
+    dict with counts {
+        return [dict create \
+            "cells without taps or fill" $cells \
+            "clock tree cells and gates" $clock_cells \
+            "hold buffers" $hold_cells \
+            "cell area with taps (um2)" $cell_area \
+            "utilization (%)" [expr {100 * ($cell_area + $block_area) / $core_area}] \
+            "SLVT share (%)" [expr {100.0 * $slvt / $cells}]]
+    }
+}
+
+proc write_summary {path figures} {
+    set summary [open $path w]
+    dict for {label value} $figures {
+        if {![string is integer $value]} {
+            set value [format %.1f $value]
+        }
+        puts $summary [format "%-32s %9s" $label $value]
+    }
+    close $summary
+}
+
+proc write_report {stage} {
+    global build
+    set report $build/${stage}_timing.rpt
+    write_timing_report $report
 
     # CLOCK ARRIVALS
     # Registers and macros apart, since the skew figure counts registers only. The
@@ -66,11 +140,7 @@ proc write_report {stage} {
     }
     close $handle
 
-    dict set figures "setup WNS ss (ps)" [sta::time_sta_ui [sta::worst_slack_scene ss max]]
-    dict set figures "setup TNS ss (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ss max]]
-    dict set figures "hold WNS ff (ps)" [sta::time_sta_ui [sta::worst_slack_scene ff min]]
-    dict set figures "hold TNS ff (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]
-    dict set figures "hold WNS ss (ps)" [sta::time_sta_ui [sta::worst_slack_scene ss min]]
+    set figures [dict merge $figures [slack_figures]]
 
     # The first cells behind the pin show what the SDC's driving cell adds
     # ahead of the slice's own tree.
@@ -85,51 +155,6 @@ proc write_report {stage} {
     lassign [spread [clock_arrivals $macro_pins] ss] early late
     dict set figures "macros ss no derate, max (ps)" $late
 
-    # CELLS
-    # Taps count in the area as at placement, and fill and decap do not.
-    set block [ord::get_db_block]
-    set cells 0
-    set clock_cells 0
-    set hold_cells 0
-    set slvt 0
-    set cell_area 0.0
-    set macro_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-            continue
-        }
-        if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
-        set cell_area [expr {$cell_area + $area}]
-        if {[$master getType] eq "CORE_WELLTAP"} continue
-        incr cells
-        if {[string match clkbuf_* [$inst getName]] || [string match ICG* [$master getName]]} {
-            incr clock_cells
-        }
-        if {[string match hold* [$inst getName]]} {
-            incr hold_cells
-        }
-        if {[string match *_ASAP7_75t_SL [$master getName]]} {
-            incr slvt
-        }
-    }
-    set core [$block getCoreArea]
-    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-    dict set figures "cells without taps or fill" $cells
-    dict set figures "clock tree cells and gates" $clock_cells
-    dict set figures "hold buffers" $hold_cells
-    dict set figures "cell area with taps (um2)" $cell_area
-    dict set figures "utilization (%)" [expr {100 * ($cell_area + $macro_area) / $core_area}]
-    dict set figures "SLVT share (%)" [expr {100.0 * $slvt / $cells}]
-
-    set summary [open $build/${stage}_summary.txt w]
-    dict for {label value} $figures {
-        if {![string is integer $value]} {
-            set value [format %.1f $value]
-        }
-        puts $summary [format "%-32s %9s" $label $value]
-    }
-    close $summary
+    set figures [dict merge $figures [cell_figures]]
+    write_summary $build/${stage}_summary.txt $figures
 }

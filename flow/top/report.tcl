@@ -54,27 +54,9 @@ puts [exec cat $build/place_families.rpt]
 # CELLS, AREA AND SLVT SHARE
 # Cells leave out taps and slices. Cell area counts taps, and utilization counts
 # cells, taps and slices over the core.
-set block [ord::get_db_block]
-set cells 0
-set slvt 0
-set cell_area 0.0
-set slice_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set slice_area [expr {$slice_area + $area}]
-        continue
-    }
-    set cell_area [expr {$cell_area + $area}]
-    if {[$master getType] eq "CORE_WELLTAP"} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+source $::env(FLOW_DIR)/report.tcl
+set counts [cell_counts]
+dict with counts {}
 
 set summary [open $build/place_summary.txt w]
 puts $summary [format "%-32s %9.1f" "setup WNS (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -82,7 +64,7 @@ puts $summary [format "%-32s %9.1f" "setup TNS (ps)" [sta::time_sta_ui [sta::tot
 puts $summary [format "%-32s %9.1f" "hold WNS, ideal clock (ps)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "%-32s %9d" "cells without taps" $cells]
 puts $summary [format "%-32s %9.1f" "cell area with taps (um2)" $cell_area]
-puts $summary [format "%-32s %9.1f" "utilization (%)" [expr {100.0 * ($cell_area + $slice_area) / $core_area}]]
+puts $summary [format "%-32s %9.1f" "utilization (%)" [expr {100.0 * ($cell_area + $block_area) / $core_area}]]
 puts $summary [format "%-32s %9.1f" "SLVT share (%)" [expr {100.0 * $slvt / $cells}]]
 close $summary
 puts [exec cat $build/place_summary.txt]

@@ -1,5 +1,5 @@
 # Timing, clock and area figures of a top stage, into BUILD_DIR/STAGE_timing.rpt
-# and BUILD_DIR/STAGE_summary.txt, with the slice flow's arrival procedures.
+# and BUILD_DIR/STAGE_summary.txt, with the report procedures of the slice flow.
 source $::env(FLOW_DIR)/report.tcl
 
 # The slice view's own insertion at SS, from its max_clock_tree_path arc, or
@@ -19,18 +19,8 @@ proc slice_tree_delay {{kind max}} {
 proc write_top_report {stage} {
     global build
     set report $build/${stage}_timing.rpt
-    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
-        -fields {slew cap fanout} -digits 1 > $report
-    report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 >> $report
-    report_clock_skew -setup -scenes ss -digits 1 >> $report
-    report_clock_skew -hold -scenes ff -digits 1 >> $report
-
-    set figures {}
-    dict set figures "setup WNS ss (ps)" [sta::time_sta_ui [sta::worst_slack_scene ss max]]
-    dict set figures "setup TNS ss (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ss max]]
-    dict set figures "hold WNS ff (ps)" [sta::time_sta_ui [sta::worst_slack_scene ff min]]
-    dict set figures "hold TNS ff (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]
-    dict set figures "hold WNS ss (ps)" [sta::time_sta_ui [sta::worst_slack_scene ss min]]
+    write_timing_report $report
+    set figures [slack_figures]
 
     # CLOCK ARRIVALS
     # The budget is before derate, so the derates go first and are not restored.
@@ -78,52 +68,7 @@ proc write_top_report {stage} {
     }
     close $handle
 
-    # CELLS
-    # Taps count in the area, and fill, decap and the slices do not.
-    set block [ord::get_db_block]
-    set cells 0
-    set clock_cells 0
-    set hold_cells 0
-    set slvt 0
-    set cell_area 0.0
-    set slice_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        if {[$master isBlock]} {
-            set slice_area [expr {$slice_area + $area}]
-            continue
-        }
-        if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
-        set cell_area [expr {$cell_area + $area}]
-        if {[$master getType] eq "CORE_WELLTAP"} continue
-        incr cells
-        if {[string match clkbuf_* [$inst getName]] || [string match ICG* [$master getName]]} {
-            incr clock_cells
-        }
-        if {[string match hold* [$inst getName]]} {
-            incr hold_cells
-        }
-        if {[string match *_ASAP7_75t_SL [$master getName]]} {
-            incr slvt
-        }
-    }
-    set core [$block getCoreArea]
-    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-    dict set figures "cells without taps or fill" $cells
-    dict set figures "clock tree cells and gates" $clock_cells
-    dict set figures "hold buffers" $hold_cells
-    dict set figures "cell area with taps (um2)" $cell_area
-    dict set figures "utilization (%)" [expr {100 * ($cell_area + $slice_area) / $core_area}]
-    dict set figures "SLVT share (%)" [expr {100.0 * $slvt / $cells}]
-
-    set summary [open $build/${stage}_summary.txt w]
-    dict for {label value} $figures {
-        if {![string is integer $value]} {
-            set value [format %.1f $value]
-        }
-        puts $summary [format "%-32s %9s" $label $value]
-    }
-    close $summary
+    set figures [dict merge $figures [cell_figures]]
+    write_summary $build/${stage}_summary.txt $figures
     puts [exec cat $build/${stage}_summary.txt]
 }
