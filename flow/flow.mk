@@ -54,7 +54,8 @@ $(FLOW_LIB_DIR)/%.lib: $(FLOW_PLATFORM_LIB)/%.lib.gz
 
 # SYNTHESIS
 $(SLICE_BUILD)/synth.stamp: FORCE
-	@$(FLOW_STAMP) $@ $(SLICE_RTL) flow/synth.tcl flow/abc_delay.script -- period=$(SLICE_PERIOD_PS)
+	@$(FLOW_STAMP) $@ $(SLICE_RTL) flow/synth.tcl flow/synth_libraries.tcl flow/abc_delay.script -- \
+		period=$(SLICE_PERIOD_PS)
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp $(FLOW_LIBS)
 	env $(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" $(call slice_timed,synth) \
