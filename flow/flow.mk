@@ -150,7 +150,7 @@ $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/finish.stamp
 
 # GDS
 $(SLICE_BUILD)/gds.stamp: $(SLICE_BUILD)/final.def FORCE
-	@$(FLOW_STAMP) $@ $< flow/gds.py
+	@$(FLOW_STAMP) $@ $< flow/gds.py flow/gds_stream.py
 
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.stamp
 	$(call slice_timed,gds) klayout -b -r flow/gds.py -rd source=$(SLICE_BUILD)/final.def -rd target=$@ \

@@ -1,50 +1,10 @@
 import os
 import sys
 
-import pya
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gds_stream import macro_lefs, read_design, reader_options, write_design
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-vts = ("L", "R", "SL")
-macros = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64")
-
-# READER SETTINGS
-# The platform's technology gives the layer map. Its LEF paths are relative and
-# would count from the DEF's folder, so every LEF is named here in full. A missing
-# LEF only warns, and the vias it defines would be lost.
-technology = pya.Technology()
-technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-options = technology.load_layout_options
-options.lefdef_config.lef_files = (
-    [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-    + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
-    + [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros])
-options.lefdef_config.read_lef_with_def = False
-
-# DEF
 # The source, target and design names come from klayout -rd.
-layout = pya.Layout()
-layout.read(source, options)
-top = layout.cell(design)
-
-# CELL LAYOUTS
-# Every cell but the vias is emptied and filled again from the kit's GDS. The
-# SRAM macros have no GDS and stay empty, as black boxes.
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
-        cell.clear()
-for vt in vts:
-    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
-
-# Only the design's tree is written, without the libraries' unused cells.
-result = pya.Layout()
-result.dbu = layout.dbu
-result.create_cell(design).copy_tree(top)
-
-empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty() and cell.name not in macros)
-orphans = sorted(cell.name for cell in result.each_cell() if cell.name != design and cell.parent_cells() == 0)
-if empty or orphans:
-    print(f"gds: empty cells {empty}, orphan cells {orphans}")
-    sys.exit(1)
-
-result.write(target)
-print(f"gds: {target}, {sum(1 for _ in result.each_cell())} cells")
+layout, top = read_design(source, design, reader_options(macro_lefs))
+cells = write_design(layout, top, design, target)
+print(f"gds: {target}, {cells} cells")

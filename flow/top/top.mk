@@ -161,7 +161,7 @@ $(TOP_BUILD)/final.spef: $(TOP_BUILD)/finish.stamp
 # The slice's own GDS goes in as the awb_slice cell.
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/awb_slice.lef FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/awb_slice.lef \
-		flow/top/gds.py
+		flow/gds_stream.py flow/top/gds.py
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	$(call top_timed,gds) klayout -b -r flow/top/gds.py -rd source=$(TOP_BUILD)/final.def -rd target=$@ \
