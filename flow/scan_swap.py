@@ -29,7 +29,9 @@ for inst in block.getInsts():
 
 # SWAP
 # SDFH has the same QN polarity as DFFHQN. SE goes to scan_en and SI is tied low,
-# because the chains are stitched after placement.
+# because the chains are stitched after placement. A tie cell and its net are
+# named apart, since a Verilog module holds nets and instances in one namespace.
+# Placement and the stitch find the nets by their prefix scan_tie_.
 swapped = 0
 ties = 0
 tie_net = None
@@ -37,8 +39,8 @@ tie_loads = TIE_LOADS
 for stem in sorted(registers):
     for inst, match in registers[stem]:
         if tie_loads == TIE_LOADS or tie_net is None:
-            tie_net = odb.dbNet.create(block, f"scan_tie_{ties}")
-            tie = odb.dbInst.create(block, tie_master, f"scan_tie_{ties}")
+            tie_net = odb.dbNet.create(block, f"scan_tie_net_{ties}")
+            tie = odb.dbInst.create(block, tie_master, f"scan_tie_cell_{ties}")
             tie.findITerm("L").connect(tie_net)
             ties += 1
             tie_loads = 0
