@@ -54,7 +54,7 @@ $(FLOW_LIB_DIR)/%.lib: $(FLOW_PLATFORM_LIB)/%.lib.gz
 
 # SYNTHESIS
 $(SLICE_BUILD)/synth.stamp: FORCE
-	@$(FLOW_STAMP) $@ $(SLICE_RTL) flow/synth.tcl flow/synth_libraries.tcl flow/abc_delay.script -- \
+	@$(FLOW_STAMP) $@ $(SLICE_RTL) flow/synth.tcl flow/synth_mapping.tcl flow/abc_delay.script -- \
 		period=$(SLICE_PERIOD_PS)
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp $(FLOW_LIBS)

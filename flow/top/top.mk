@@ -47,7 +47,7 @@ $(SLICE_VIEWS)/awb_slice.lef: $(SLICE_VIEWS)/awb_slice_ss.lib
 # SYNTHESIS
 # The slice is a black box with the ports of its own view.
 $(TOP_BUILD)/synth.stamp: $(SLICE_VIEWS)/awb_slice_ss.lib FORCE
-	@$(FLOW_STAMP) $@ $(TOP_RTL) $< flow/top/synth.tcl flow/synth_libraries.tcl flow/abc_delay.script -- \
+	@$(FLOW_STAMP) $@ $(TOP_RTL) $< flow/top/synth.tcl flow/synth_mapping.tcl flow/abc_delay.script -- \
 		period=$(TOP_PERIOD_PS)
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(FLOW_LIBS)
