@@ -88,6 +88,16 @@ proc cell_figures {} {
     }
 }
 
+# Each pin's late arrival at SS, after the timing report.
+proc append_arrivals {report title arrivals width} {
+    set handle [open $report a]
+    puts $handle "\n$title"
+    dict for {pin arrival} [dict get $arrivals ss] {
+        puts $handle [format "%-${width}s %7.1f" $pin $arrival]
+    }
+    close $handle
+}
+
 proc write_summary {path figures} {
     set summary [open $path w]
     dict for {label value} $figures {
@@ -133,12 +143,7 @@ proc write_report {stage} {
         dict set figures "macros $scene, late arrival min (ps)" $early
         dict set figures "macros $scene, late arrival max (ps)" $late
     }
-    set handle [open $report a]
-    puts $handle "\nMacro clock pins, late arrival at ss (ps)"
-    dict for {pin arrival} [dict get $macro_arrivals ss] {
-        puts $handle [format "%-48s %7.1f" $pin $arrival]
-    }
-    close $handle
+    append_arrivals $report "Macro clock pins, late arrival at ss (ps)" $macro_arrivals 48
 
     set figures [dict merge $figures [slack_figures]]
 

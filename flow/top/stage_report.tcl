@@ -61,12 +61,7 @@ proc write_top_report {stage} {
     dict set figures "hclk registers ss, min (ps)" $ahb_early
     dict set figures "hclk registers ss, max (ps)" $ahb_late
 
-    set handle [open $report a]
-    puts $handle "\nSlice clock pins, late arrival at ss without derate (ps)"
-    dict for {pin arrival} [dict get $slices ss] {
-        puts $handle [format "%-24s %7.1f" $pin $arrival]
-    }
-    close $handle
+    append_arrivals $report "Slice clock pins, late arrival at ss without derate (ps)" $slices 24
 
     set figures [dict merge $figures [cell_figures]]
     write_summary $build/${stage}_summary.txt $figures
