@@ -54,7 +54,8 @@ $(FLOW_LIB_DIR)/%.lib: $(FLOW_PLATFORM_LIB)/%.lib.gz
 
 # SYNTHESIS
 $(SLICE_BUILD)/synth.stamp: FORCE
-	@$(FLOW_STAMP) $@ $(SLICE_RTL) flow/synth.tcl flow/abc_delay.script -- period=$(SLICE_PERIOD_PS)
+	@$(FLOW_STAMP) $@ $(SLICE_RTL) flow/synth.tcl flow/synth_mapping.tcl flow/abc_delay.script -- \
+		period=$(SLICE_PERIOD_PS)
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp $(FLOW_LIBS)
 	env $(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" $(call slice_timed,synth) \
@@ -149,7 +150,7 @@ $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/finish.stamp
 
 # GDS
 $(SLICE_BUILD)/gds.stamp: $(SLICE_BUILD)/final.def FORCE
-	@$(FLOW_STAMP) $@ $< flow/gds.py
+	@$(FLOW_STAMP) $@ $< flow/gds.py flow/gds_stream.py
 
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.stamp
 	$(call slice_timed,gds) klayout -b -r flow/gds.py -rd source=$(SLICE_BUILD)/final.def -rd target=$@ \

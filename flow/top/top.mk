@@ -47,7 +47,8 @@ $(SLICE_VIEWS)/awb_slice.lef: $(SLICE_VIEWS)/awb_slice_ss.lib
 # SYNTHESIS
 # The slice is a black box with the ports of its own view.
 $(TOP_BUILD)/synth.stamp: $(SLICE_VIEWS)/awb_slice_ss.lib FORCE
-	@$(FLOW_STAMP) $@ $(TOP_RTL) $< flow/top/synth.tcl flow/abc_delay.script -- period=$(TOP_PERIOD_PS)
+	@$(FLOW_STAMP) $@ $(TOP_RTL) $< flow/top/synth.tcl flow/synth_mapping.tcl flow/abc_delay.script -- \
+		period=$(TOP_PERIOD_PS)
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(FLOW_LIBS)
 	env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" SLICE_LIB=$(SLICE_VIEWS)/awb_slice_ss.lib \
@@ -81,7 +82,7 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb $(SLICE_VIEWS)/awb_slice_ss
 		$(SLICE_VIEWS)/awb_slice_ff.lib FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/floorplan.odb $(SLICE_VIEWS)/awb_slice_ss.lib \
 		$(SLICE_VIEWS)/awb_slice_ff.lib $(TOP_SDC) flow/setup.tcl flow/top/place.tcl \
-		flow/top/report.tcl flow/picture.py -- density=$(TOP_DENSITY) threads=$(THREADS)
+		flow/report.tcl flow/top/report.tcl flow/picture.py -- density=$(TOP_DENSITY) threads=$(THREADS)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	env $(TOP_ENV) $(call top_timed,place) $(OPENROAD) -exit -no_init -log $(TOP_BUILD)/place.log \
@@ -165,7 +166,7 @@ $(TOP_BUILD)/final.spef: $(TOP_BUILD)/finish.stamp
 # The slice's own GDS goes in as the awb_slice cell.
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/awb_slice.lef FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/awb_slice.lef \
-		flow/top/gds.py
+		flow/gds_stream.py flow/top/gds.py
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	$(call top_timed,gds) klayout -b -r flow/top/gds.py -rd source=$(TOP_BUILD)/final.def -rd target=$@ \
