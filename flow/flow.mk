@@ -7,7 +7,7 @@ FLOW_PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
-THREADS ?= 8
+THREADS ?= 12
 
 SLICE_RTL := $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 SLICE_SDC := constraints/$(SLICE).sdc

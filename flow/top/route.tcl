@@ -105,26 +105,39 @@ set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
-# SLEW REPAIR ON ROUTED WIRES
+# REPAIR ON ROUTED WIRES
 # The SDC is read again once the routed wires are estimated, since each port's
 # budget counts from the registers' mean clock arrival at the moment it is
 # read. The margin repair on placement parasitics still left 55 pins over the
 # 320 ps slew limit at SS after extraction in top-10 (worst 442 ps, on long
 # station and repeater nets), so the slews are repaired once more on global
-# route's wires. In top-8 this repair never finished, with global route
-# fighting the M6 cuts under the M8 straps; on the four-row grid global route
-# itself takes 3.5 minutes.
+# route's wires. Without a margin here, top-13 still had 20 pins over the
+# limit after extraction, the worst at 399.6 ps, 25% over, so the margin is
+# 25%. In top-8 this repair never finished, with global route fighting the
+# M6 cuts under the M8 straps; on the four-row grid global route itself takes
+# 3.5 minutes.
+#
+# Hold buffers then go in where the routed clocks leave a hold path short.
+# Global route moved the slice columns' clock by up to 27 ps from the
+# placement estimate in top-13 (slices_east), and the stations did not move
+# with them, which the hold repair before global route could not see. On the
+# slices' input pins that missed hold after extraction, global route read
+# within 3 ps of extraction (u_slice7/cam_data[47]: -11.5 against -11.4 ps),
+# while other slice pins read up to 28 ps kinder, with 38 ps to spare. The
+# slices' pins keep 12 ps, which also covers the 4 ps by which the slice's
+# view reads hold kinder than flat timing, and other endpoints 5 ps.
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-puts "slew repair on routed wires: start [clock format [clock seconds] -format %H:%M:%S]"
-repair_design
+puts "repair on routed wires: start [clock format [clock seconds] -format %H:%M:%S]"
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
+puts "hold buffers: [insert_hold_buffers 5 12 5]"
 detailed_placement -max_displacement {60 90}
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
 check_placement -verbose
-puts "slew repair on routed wires: end [clock format [clock seconds] -format %H:%M:%S]"
+puts "repair on routed wires: end [clock format [clock seconds] -format %H:%M:%S]"
 
 # REPORTS
 # The regions' clock arrivals on routed wires give the offsets for the tree
