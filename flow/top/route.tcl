@@ -121,11 +121,10 @@ global_route -congestion_iterations 50 -congestion_report_file $build/congestion
 # Global route moved the slice columns' clock by up to 27 ps from the
 # placement estimate in top-13 (slices_east), and the stations did not move
 # with them, which the hold repair before global route could not see. On the
-# slices' input pins that missed hold after extraction, global route read
-# within 3 ps of extraction (u_slice7/cam_data[47]: -11.5 against -11.4 ps),
-# while other slice pins read up to 28 ps kinder, with 38 ps to spare. The
-# slices' pins keep 12 ps, which also covers the 4 ps by which the slice's
-# view reads hold kinder than flat timing, and other endpoints 5 ps.
+# slices' input pins under 12 ps at global route, extraction read up to
+# 9.3 ps less (u_slice3/cam_data[40]: 10.1 ps, then 0.8), and the slice's
+# view reads hold at its pins about 4 ps kinder than flat timing does, so
+# the slices' pins keep 20 ps here and other endpoints 5 ps.
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
@@ -133,7 +132,7 @@ sta::set_gated_clk_checks_enabled 1
 puts "repair on routed wires: start [clock format [clock seconds] -format %H:%M:%S]"
 repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
-puts "hold buffers: [insert_hold_buffers 5 12 5]"
+puts "hold buffers: [insert_hold_buffers 5 20 5]"
 detailed_placement -max_displacement {60 90}
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
 check_placement -verbose
