@@ -75,7 +75,13 @@ top-views-routed: $(TOP_VIEWS)/awb_top.lef $(TOP_VIEWS)/awb_top_ss.lib $(TOP_VIE
 	$(TOP_VIEWS)/awb_top_ff.lib
 
 # HAND-OFF
-# The kit has one set of extraction rules, so one SPEF a level serves every corner.
+# The kit has one set of extraction rules, so one SPEF a level serves every
+# corner, and each corner's name links to it. The SDC is written out for each
+# mode and corner, with the port budgets as numbers.
+handoff_sdc = env FLOW_DIR=flow LIB_DIR=$(FLOW_LIB_DIR) THREADS=$(THREADS) CORNER=$$corner MODE=$$mode $(1) \
+	SDC_OUT=$(HANDOFF)/$(2)/$(2)_$${mode}_$$corner.sdc $(OPENROAD) -exit -no_init \
+	-log $(HANDOFF)/$(2)_$${mode}_$$corner.sdc.log flow/handoff_sdc.tcl > /dev/null
+
 handoff: signoff-builds
 	$(MAKE) --no-print-directory handoff-copy
 
@@ -88,11 +94,18 @@ handoff-copy: top-views-routed
 		$(SLICE_VIEWS)/$(SLICE)_ff.lib $(HANDOFF)/$(SLICE)/
 	cp $(SLICE_BUILD)/final.v $(HANDOFF)/$(SLICE)/$(SLICE).v
 	cp $(SLICE_BUILD)/final.spef $(HANDOFF)/$(SLICE)/$(SLICE).spef
-	cp $(SLICE_SDC) $(HANDOFF)/$(SLICE)/
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
 	cp $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib \
 		$(TOP_VIEWS)/$(TOP)_ff.lib $(HANDOFF)/$(TOP)/
 	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp $(TOP_BUILD)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
-	cp $(TOP_SDC) $(HANDOFF)/$(TOP)/
+	for corner in ss tt ff; do \
+		ln -s $(SLICE).spef $(HANDOFF)/$(SLICE)/$(SLICE)_$$corner.spef; \
+		ln -s $(TOP).spef $(HANDOFF)/$(TOP)/$(TOP)_$$corner.spef; \
+		for mode in func shift; do \
+			$(call handoff_sdc,BUILD_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC),$(SLICE)) || exit 1; \
+			$(call handoff_sdc,BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP)) \
+				|| exit 1; \
+		done; \
+	done
 	@ls -l $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
