@@ -55,7 +55,7 @@ scan-sim-routed: scan-sim-slice scan-sim-top
 # corner. The clock is measured in the functional SS session.
 FLAT_ARGS = --top-build $(CHECK_TOP_BUILD) --slice-build $(CHECK_SLICE_BUILD)
 
-.PHONY: flat-timing flat-clock flat slvt-share top-channels
+.PHONY: flat-timing flat-clock flat clock-groups slvt-share top-channels
 
 flat-timing:
 	$(PYTHON) tests/flat/flat.py $(FLAT_ARGS) --work $(CHECKS_DIR)/flat/timing --check timing
@@ -65,6 +65,10 @@ flat-clock:
 
 flat:
 	$(PYTHON) tests/flat/flat.py $(FLAT_ARGS) --work $(CHECKS_DIR)/flat/both --check timing --check clock
+
+# The flat clock session's arrivals by slice column and top register group.
+clock-groups:
+	$(PYTHON) tests/flat/clock_groups.py $(CHECKS_DIR)/flat/clock/func_ss/clock_arrivals.txt
 
 # SHARES AND CHANNELS
 slvt-share:
