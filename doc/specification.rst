@@ -349,7 +349,17 @@ all on ``isp_clk``, and 1.25 ns each way on AHB-Lite.
 Size
 ----
 
-The estimate is 24,000 cells a slice and 17,000 at the top. The first
-synthesis counts them, and ``LOCUS_EDGES`` is then set within 4 to 8 to come
-nearest. SLVT cells are at most 35% at each level. Synthesis maps to LVT and
-RVT, and SLVT is used only by timing repair.
+The plan estimated 24,000 cells a slice and 17,000 at the top, with
+``LOCUS_EDGES`` set within 4 to 8 to come nearest. At its lower bound of 4,
+the first synthesis gave 26,461 cells a slice and 23,474 at the top, the
+top's own logic with the slices as black boxes (runs/locus_edges.rst). The
+slice is 10% over, almost all of it in its two 8 x 11 multipliers. The top is
+38% over for two reasons that the estimate left out. The kit's scan flops
+have only an inverted output, so about 3,400 of the top's cells are the
+inverters behind its 5,307 flops, and the estimator's vote datapath with its
+four 16 x 6 products takes about 7,800 cells. Nothing was added to reach
+these counts and no function was cut to meet the estimate; the outlines
+follow the synthesized areas.
+
+SLVT cells are at most 35% at each level. Synthesis maps to LVT and RVT, and
+SLVT is used only by timing repair.
