@@ -196,6 +196,8 @@ for mode, title, kind, groups, columns, header in layouts:
             rows.append([labels[group]] + cells)
             for column in columns:
                 violations += negative(mode, kind, group, column)
+    if not rows:
+        continue
     used = [index for index in range(len(header)) if index == 0 or any(row[index] for row in rows)]
     header = [header[index] for index in used]
     rows = [[row[index] for index in used] for row in rows]
@@ -212,7 +214,8 @@ for mode, title, kind, groups, columns, header in layouts:
         rst.append(f"   * - {line[0]}")
         rst += [f"     - {value or ' '}".rstrip() for value in line[1:]]
     rst.append("")
-text.append("A dash stands for a side with no timed path, as on a false path or a pin held by case analysis.")
+if text:
+    text.append("A dash stands for a side with no timed path, as on a false path or a pin held by case analysis.")
 
 # FAMILIES
 # Setup at SS and hold at FF over every group of the family, for the bus plan.
@@ -234,8 +237,9 @@ for (mode, corner), table in sorted(results.items()):
         paths.append(f"{mode:5} {'setup' if side == 'max' else 'hold':5} {kind:7} {group:16} {column:8} "
                      f"{slack:>7}  {start} -> {end}")
 
-print()
-print("\n".join(text))
+if text:
+    print()
+    print("\n".join(text))
 if violations:
     print(f"{len(violations)} negative slacks:")
     for line in violations:

@@ -1,8 +1,8 @@
 source tests/flat/flat.tcl
 
-# Each group is searched for its worst path, one search a side. The pin
-# slack of a hierarchical pin's loads was tried first and is not used,
-# because it gave a wrong value on an input port with no load.
+# Each group is searched for its worst path, one search a side. Pin slack
+# is not used instead, because it gave a wrong value on an input port with no
+# load (htrans[0]).
 proc worst {args} {
     return [worst_from_other {} {*}$args]
 }
