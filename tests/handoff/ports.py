@@ -132,8 +132,8 @@ for session in sessions:
     if f"PORTS END {name}" not in session["lines"]:
         fail(f"{name}: the session did not reach its end, see {session['log']}")
         continue
-    annotation = [line.split()[2:4] for line in session["lines"] if line.startswith("FLAT ANNOTATION")]
-    if not annotation or annotation[0][0] != "0":
+    annotation = [line.split()[2] for line in session["lines"] if line.startswith("FLAT ANNOTATION")]
+    if annotation != ["0"]:
         fail(f"{name}: drivers with loads but no parasitics, see {session['work']}/annotation.rpt")
         continue
     table = {}
