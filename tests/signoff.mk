@@ -85,8 +85,12 @@ handoff_sdc = env FLOW_DIR=flow LIB_DIR=$(FLOW_LIB_DIR) THREADS=$(THREADS) CORNE
 handoff: signoff-builds
 	$(MAKE) --no-print-directory handoff-copy
 
+# The port budget sessions go first, since the bus plan takes its family
+# slacks from them.
 handoff-copy: top-views-routed
 	@test -f $(SLICE_VIEWS)/routed.stamp || { echo "HANDOFF FAIL: the slice views are not routed"; exit 1; }
+	$(MAKE) --no-print-directory port-budgets
+	$(MAKE) --no-print-directory bus-plan
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
 	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
@@ -108,4 +112,5 @@ handoff-copy: top-views-routed
 				|| exit 1; \
 		done; \
 	done
-	@ls -l $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
+	cp $(CHECKS_DIR)/ports/ports.txt $(CHECKS_DIR)/ports/ports.rst $(CHECKS_DIR)/busplan/busplan.txt $(HANDOFF)/
+	@ls -l $(HANDOFF) $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
