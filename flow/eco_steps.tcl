@@ -155,6 +155,57 @@ proc swap_for_hold {margin setup_margin map} {
     return $swaps
 }
 
+# The driver of every net with a pin over the slew limit at SS takes its
+# twin, when its output's hold slack at FF stays over the hold margin. The
+# violating pins are read from the timer's own report.
+proc swap_for_slew {hold_margin map} {
+    global build
+    set swaps 0
+    for {set round 0} {$round < 4} {incr round} {
+        set count [sta::max_slew_violation_count]
+        if {!$count} break
+        report_check_types -max_slew -violators -scene ss > $build/eco_slew.rpt
+        set handle [open $build/eco_slew.rpt]
+        set pins {}
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+                lappend pins $name
+            }
+        }
+        close $handle
+        if {![llength $pins]} {
+            error "eco: $count slew violations, but none read from $build/eco_slew.rpt"
+        }
+        set drivers {}
+        foreach name $pins {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] ne "output"} {
+                set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            }
+            foreach driver $pin {
+                dict set drivers [get_full_name $driver] $driver
+            }
+        }
+        set swapped 0
+        dict for {name driver} $drivers {
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            set old [$inst getMaster]
+            set master [twin $inst $map]
+            if {$master eq ""} continue
+            $inst swapMaster $master
+            if {[catch {get_property $driver slack_min} slack] || $slack < $hold_margin} {
+                $inst swapMaster $old
+                continue
+            }
+            incr swapped
+        }
+        puts "eco slew round $round: [llength $pins] pins over the limit, [dict size $drivers] drivers, $swapped swaps"
+        incr swaps $swapped
+        if {!$swapped} break
+    }
+    return $swaps
+}
+
 proc eco_write {} {
     global build
     write_db $build/final.odb

@@ -116,14 +116,16 @@ detailed_placement -max_displacement {60 90}
 
 # BALANCE
 # Offsets in ps from the placement estimate to global route, by region: the
-# middle of each region in top-13's grt_regions.txt against its
-# cts_regions.txt, on the four-row grid. The slices take the west column's.
-# The offsets move with the delay buffers that they choose: on top-13's
-# placement with these, global route moved the regions by 12.5 to 56.9 ps
-# (ch2 by 30.0 instead of 4.2), so they only centre the balance, and the hold
-# buffers after global route (route.tcl) take up what is left.
-set routed_offsets {east 15.7 channel_east 34.1 west 26.8 ch0 30.6 ch1 13.1 ch2 4.2 slices_west 12.3
-    slices_east 27.1}
+# mean of three runs' grt_regions.txt against cts_regions.txt on the old
+# eight-row grid, which differed by up to 40 ps for the east region and 27 ps
+# for ch2. Offsets measured again on the four-row grid (top-13) moved with the
+# delay buffers that they chose: in top-15, global route then moved the
+# regions by 10.5 to 61.1 ps, and the flat register skew came out 130.6 ps
+# (90.0 ps in top-13 with these), with the camera's first stations 66 ps
+# before the port registers' mean at SS. The hold buffers after global route
+# (route.tcl) take up what the offsets leave at the slices' pins.
+set routed_offsets {east 33.8 channel_east 27.6 west 13.2 ch0 9.0 ch1 15.5 ch2 9.9 slices_west 9.0
+    slices_east 9.0}
 balance_clock $routed_offsets
 detailed_placement -max_displacement {60 90}
 foreach pin [get_pins u_slice*/isp_clk] {

@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 set counts [dict create]
 dict set counts "setup swaps" [swap_for_setup $setup_margin {R L L SL SL {}}]
 dict set counts "hold swaps" [swap_for_hold $hold_margin $setup_margin {SL L L R R {}}]
+dict set counts "slew swaps" [swap_for_slew $hold_margin {R L L SL SL {}}]
 
 if {!$buffers} {
     set after [eco_figures after]
