@@ -322,6 +322,18 @@ taps and macros over the core.
      - 0
      - 0
      - :doc:`slice-21`
+   * - slice-22
+     - 6a3a85e, rebuilt from an empty folder in top-15's clean run (7e75412)
+     - detailed route and ECO
+     - 29,649
+     - 4,202
+     - 57.8
+     - 0.5
+     - 0.0
+     - 3.2
+     - 0
+     - 0; routed database identical to slice-21's
+     - :doc:`top-15`
 
 From slice-6 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree. Where global routing stopped with overflow, the timing
@@ -601,6 +613,42 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations; sign-off DRC passes
      - :doc:`top-13`
+   * - top-14
+     - d7e1bba with the flow of ed527b7 (12 ps at the slice pins) on top-13's placement
+     - global route
+     - 32,025
+     - 4,979
+     - 82.5
+     - -46.5
+     - -2,837.7
+     - 4.2
+     - 0
+     - not run
+     - :doc:`top-14`
+   * - top-15
+     - d7e1bba with the flow of 7e75412, clean run, views of slice-22
+     - global route
+     - 31,385
+     - 4,932
+     - 82.4
+     - -44.6
+     - -189.1
+     - 2.9
+     - 0
+     - not run
+     - :doc:`top-15`
+   * - top-15
+     - as above
+     - detailed route and ECO
+     - 31,385
+     - 4,932
+     - 82.4
+     - 5.3
+     - 0.0
+     - 7.2
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - :doc:`top-15`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

@@ -9,25 +9,27 @@ SRAMs. The top (`awb_top`) holds the estimator, which reads each slice at its
 end of frame and sends R and B gains back to the camera, an AHB-Lite slave
 with its register file, and the pipeline stations of the long buses.
 
-<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-10, on slice-21): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
+<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-15, on slice-22): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
-**Status: not signed off.** The slice (`awb_slice`) is routed to GDS and
-gives SIGNOFF PASS on its whole sign-off run (run slice-21, recorded in
-`runs/signoff.csv`). Its M5 supply straps are now 2.7 um apart per net,
-since the top's sign-off feeds each slice's current in at the middle of these
-pins, and an ECO stage after routing closes setup by threshold swaps. The
-top's last whole sign-off run is top-13, top-12's routed layout through the
-ECO stage of a93add0 (runs/top-13.rst, runs/top-12.rst): `make signoff` ran
-both levels to GDS, the slice gave SIGNOFF PASS and the top SIGNOFF OPEN
-with 27 checks passed and none failed outside a pending row. Setup
-(+37.1 ps), clocks, RTL matching, structure, DRC, LVS and IR (1.84% on VDD
-and VSS) pass at the top, and so do the flat clock check (skew 90.0 ps) and
-the scan shift simulation of all 40 chains. Open: hold misses by 1.4 ps at
-FF on 3 endpoints (camera station 7 into slice 7; -8.0 ps in the flat
-timing), 20 data slews exceed 320 ps at SS (worst 399.6 ps), and the top has
-no recorded row yet.
-`signoff/pending` lists each
-open item.
+**Status: not signed off.** The last clean run, top-15, is `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone of commit 7e75412 with an empty
+build folder (runs/top-15.rst). It rebuilt both levels from RTL to GDS in
+3 h 33 min. The slice gives SIGNOFF PASS (run slice-22, whose routed layout
+is identical to slice-21's). The top gives SIGNOFF FAIL with 25 checks
+passed: setup (+5.3 ps), hold (+6.9 ps), DRC, LVS, IR (1.84%) and RTL
+matching pass, and both levels have their rows in `runs/signoff.csv`. Of the
+project's own checks, all pass except the flat clock check, and flat timing
+now passes in both modes. Open, each in `signoff/pending`:
+
+- the top's clocks: port skew 66.2 ps at SS against 47.15, and clock slew
+  60.7 ps at TT against 60 on one station register;
+- flat register skew 130.6 ps against 100, from the same tree;
+- four data pins over the 320 ps slew limit at SS, worst 391.9 ps.
+
+The clock items came with balance offsets measured again for top-15; the
+flow of commit 2e38a4d has the offsets of top-13 again, with which top-13
+passed both clock checks, and an ECO slew swap. That flow has not been
+through sign-off yet.
 
 ## RTL freeze
 
@@ -58,42 +60,51 @@ estimate.
 | Estimator read address to data | at most 8 cycles | 6 in every slice | `make latency-sim`, 4c64337 |
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
 | ISP clock, top placed | 0.943 ns | WNS +35.3 ps | top-12, 2139612 |
-| ISP clock, top routed and extracted | 0.943 ns | setup +37.1 ps at SS, hold -1.4 ps at FF (open) | sign-off run of top-13, a93add0 |
-| ISP clock, slice routed and extracted | 0.943 ns | setup +0.5 ps at SS, hold +3.2 ps at FF | sign-off run of slice-21, 186973e |
+| ISP clock, top routed and extracted | 0.943 ns | setup +5.3 ps at SS, hold +6.9 ps at FF | sign-off run of top-15, 7e75412 |
+| ISP clock, slice routed and extracted | 0.943 ns | setup +0.5 ps at SS, hold +3.2 ps at FF | sign-off run of slice-22, 7e75412 |
 | Slice insertion and register skew | 250 ps and 40 ps before derate | 171 ps from the pin and 36 ps | slice-21, 186973e |
-| Slice static IR drop | 1.0% | 0.23% with the SRAM power estimates | sign-off run of slice-21, 186973e |
-| Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-21, 186973e |
+| Slice static IR drop | 1.0% | 0.23% with the SRAM power estimates | sign-off run of slice-21, 186973e (slice-22 is the same layout) |
+| Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-22, 7e75412 |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
-| SLVT share | at most 35% per level | 7.8% slice, 2.2% top, routed | `make signoff`, slice-21 and top-12 |
+| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make signoff`, top-15, 7e75412 |
 | Slice utilization at floorplan | 53% | 53.0% | CI floorplan check, 8f21f66 |
-| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-12 |
-| Block outline | near 1.6:1 | 558.7 x 349.1 um (1.60:1) | top-12 |
+| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-15, 7e75412 |
+| Block outline | near 1.6:1 | 558.7 x 349.1 um (1.60:1), 195,061 um2 | top-15, 7e75412 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 30/30, 18/20; top 30/30, 19/20 | sign-off mutants, 7823d56 |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
-| Flat insertion delay, skew | 595 ps with derate, 100 ps | 439.6 ps, 90.0 ps | `make signoff`, slice-21 and top-13 |
-| Setup and hold, both modes, flat | met | setup +0.5 ps; hold -8.0 ps at FF, camera station 7 into slice 7 (fails) | `make signoff`, slice-21 and top-13 |
-| Top static IR drop | 2.0% | VDD 1.84%, VSS 1.84% at the slices' 77.17 mW | sign-off runs of top-12 and top-13 |
+| Flat insertion delay, skew | 595 ps with derate, 100 ps | 440.5 ps, 130.6 ps (skew fails) | `make signoff`, top-15, 7e75412 |
+| Setup and hold, both modes, flat | met | setup +0.5 ps, hold +3.2 ps, both inside a slice | `make signoff`, top-15, 7e75412 |
+| Top static IR drop | 2.0% | 1.84% at the slices' 77.17 mW | sign-off run of top-15, 7e75412 |
+| Top port skew, clock slew | 47.15 ps, 60 ps | 66.2 ps at SS, 60.7 ps at TT (both fail) | sign-off run of top-15, 7e75412 |
+| Top data slew | 320 ps | 391.9 ps on 4 pins at SS (open) | sign-off run of top-15, 7e75412 |
+| Die area at RTL freeze | slice at most 19,380 um2, top at most 196,100 um2 | 19,281 and 195,061 um2 | sign-off runs of slice-22 and top-15 |
 
 ## Open items
 
-- Top hold: -1.4 ps at FF on 3 endpoints in top-13 (-8.0 ps flat), camera
-  station 7 into slice 7, whose clock pin is reached about 23 ps before the
-  station's registers on the extracted layout. The hold repair runs on
-  placement parasitics before global route (15 ps margin), and the top's ECO
-  stage can only swap thresholds; the cells on the worst path are RVT
-  already. Top-12 missed by 11.4 ps with the ECO's reversed flavour map.
-- 20 data slews over 320 ps at SS (worst 399.6 ps) after the slew repair on
-  global-route wires (top-12).
-- Global route of the top moves the clock regions by tens of ps on small
-  changes to the grid or the netlist (top-10 against top-12, same tree
-  database), and the clock tree stage's balance offsets (flow/top/cts.tcl)
-  were measured on the eight-row grid.
-- No top row in runs/signoff.csv yet (the sign-off check record).
-- The slice's ECO stage reads a timing path after swapping cells on it, which
-  crashed the top's copy of the same loop; the top's stage now collects the
-  cells first, the slice's does not yet (it ran through on slice-21).
-- The top is 38% over its cell estimate (runs/locus_edges.rst).
+- The top's clock tree: in top-15, flat register skew 130.6 ps, port skew
+  66.2 ps at SS and one clock pin at 60.7 ps at TT. Global route and
+  extraction read the clock regions 24 to 73 ps apart, by a different amount
+  in each region, and the channel_east region spread over 87.6 ps on the
+  extracted wires where the tree stage had 35 ps. The tree is balanced on
+  estimates plus fixed offsets; the clock nets are not routed first or held
+  between global route and extraction.
+- One data net (`u_rbd3_st.q[60]`, an x1 station flop) took 164 um of wire
+  in detailed routing for a 46 um hop and is over the slew limit. The ECO
+  stage can add buffers and route again (`TOP_ECO_BUFFERS=1`), but that
+  detailed route takes as long as the first one (runs/top-14.rst).
+- The slice's view reads hold at its input pins about 4 ps kinder than flat
+  timing, from the slice's clock wire between its pin and its first buffer;
+  the top carries this as hold margin at the slice pins.
+- In flat timing, the top's SDC bound on the slices' reset pins names a
+  hierarchical pin and is ignored; sign-off times it on the slice's view.
+- The three view scripts and the hand-off SDC script each read one corner's
+  libraries; flow/corner_libraries.tcl holds one copy, which only the
+  hand-off script uses so far.
+- Three hops are longer than the plan's 260 um: readback address 272.7 um,
+  readback data 279.7 um and status 287.3 um (top-13 layout, all with
+  positive slack).
+- The top is 38% over its cell estimate (doc/specification.rst, Size).
 - Surviving mutants are listed in the verification note.
 
 ## Using the repository
@@ -108,7 +119,8 @@ estimate.
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | the project's own scan shift, four-state reset and latency simulations |
 | `make flat`, `make slvt-share`, `make top-channels`, `make bump-sources` | the project's own checks on the routed levels: flat timing, insertion and skew, SLVT share, channel width and the top's feed points |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and every project check, and fails unless all pass |
-| `make handoff` | copies GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels to `build/handoff` |
+| `make handoff` | builds both levels and writes their GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner, the port budget tables and the bus plan to `build/handoff` |
+| `make bus-plan`, `make port-budgets`, `make clock-groups` | the as-built bus plan, the flat slack at every port group in every position, and the flat clock arrivals by group |
 
 `.ci/run` runs `make ci` on a clean checkout. Build results go to `build/`.
 
