@@ -326,6 +326,71 @@ instances are identical.
      - reset pipeline registers
      - none
 
+As built in run top-15 (``make bus-plan`` and ``make port-budgets`` on the
+routed top; runs/awb_top_busplan.txt), the long hops run mostly on M6, over
+the slices and in the channels, and no bus passes through a slice. The hop is the pin-to-pin distance between successive stations, and
+the slack is the family's worst in flat timing of both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Stations and regions
+     - Wire on M6 and M7 (of all, um)
+     - Longest hop (um)
+     - Setup SS / hold FF (ps)
+   * - camera
+     - st0 west; st1 ch0 (6), west (2); st2 in the channel west of its
+       slice (ch0, ch1, ch2 two each, west two)
+     - 77,076 of 147,075
+     - 257.4 (st1 to st2)
+     - 220.6 / 7.7
+   * - readback address
+     - one in ch1
+     - 4,202 of 12,626
+     - 272.7 (ch1 to slice 7)
+     - 260.8 / 26.4
+   * - readback data
+     - ch1 (4), ch2 (2), east (2); merge register in the east region
+     - 49,349 of 99,229
+     - 279.2 (ch1 to the merge)
+     - 262.9 / 29.5
+   * - status
+     - as readback data; one register in the east region
+     - 2,498 of 3,834
+     - 285.8 (ch1 to the east region)
+     - 446.3 / 15.4
+   * - gains
+     - east, ch2, ch0, west
+     - 86,297 of 137,407
+     - 258.8 (ch2 to ch0)
+     - 307.3 / 21.3
+   * - configuration
+     - east region, then the middle of the horizontal channel
+     - 14,123 of 39,802
+     - 222.3 (channel to slice 4)
+     - 330.0 / 20.2
+   * - test
+     - none
+     - 10,630 of 26,652
+     - 545.8 (east pins to slice 0)
+     - 140.0 / 6.9
+   * - clock
+     - tree from the pin in ch1
+     - 170 of 13,413
+     - 592.7 (pin to a west-strip register)
+     - not applicable
+   * - reset
+     - two pipeline registers in ch1
+     - 690 of 3,977
+     - 422.9 (ch1 to the west strip)
+     - 14.2 / 22.9
+
+Three hops are longer than the planned 260 um: readback address, readback
+data and status, each by less than 26 um and with over 260 ps of setup slack.
+The plan put the clock trunk on M6 and M7; as built, 13,241 um of the clock's
+13,413 um of wire is on M2 to M5, which has not been looked into.
+
 The readback round trip counts the estimator's address register, the ch1
 station, the slice's input register, the SRAM, the slice's output register,
 the data station and the merge register. Every slice returns zero when no word
