@@ -654,4 +654,6 @@ From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and
 top-7 are timed on extracted parasitics. ``awb_top_cts.txt``, ``awb_top_grt.txt`` and
 ``awb_top_final.txt`` are the stage summaries of the latest top run, and
-``awb_top_route.png`` shows the routed top without fill.
+``awb_top_route.png`` shows the routed top without fill. ``awb_top_busplan.txt`` and
+``awb_top_ports.txt`` are written by ``make bus-plan`` and ``make
+port-budgets`` on top-15's routed levels.
