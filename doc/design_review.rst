@@ -83,8 +83,9 @@ names are the bench runs listed in the verification note (``slice:NAME`` and
        M7 with a non-default rule.
      - clock-tree runs of both levels (slice: 179 ps insertion and 26 ps
        register skew before derate at the tree, 218 ps and 66 ps after
-       routing, runs slice-9 and slice-12); the flat insertion and skew
-       script is not written yet
+       routing, runs slice-9 and slice-12); the flat clock check (``make
+       flat-clock``): in top-15 insertion 440.5 ps passes and register skew
+       130.6 ps fails, in top-13 439.6 ps and 90.0 ps passed
    * - R8
      - Slice port budgets of 40% in and 60% out leave the top too little for
        the hop from the ch1 readback-address station to column 3.
@@ -92,7 +93,10 @@ names are the bench runs listed in the verification note (``slice:NAME`` and
      - Slice input and output delays both 70% of the period, every slice
        port other than clock, reset and test registered at the edge.
      - early constraint checks of both levels in CI; slice sign-off with
-       these budgets, top and flat timing not run yet
+       these budgets; in top-15 the top's sign-off and flat timing meet
+       every slice port group in all eight positions (``make
+       port-budgets``), the least setup slack 260.8 ps on the readback
+       address of slice 3
    * - R9
      - The zone record at full precision does not fit 192 bits and the plan
        gave no widths, so RTL and model could disagree. A zone grid wider

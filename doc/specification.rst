@@ -226,11 +226,13 @@ Derivation:
   synthesized netlist.
 * Block width: 10 + 4 x 115 + 3 x 12 + 50 = 556 um. Height:
   2 x 168 + 12 = 348 um.
-* As built (runs top-1 to top-4): the slice abstract is 117.7 x 170.9 um,
-  the die 569.2 x 356.1 um (1.60:1), the vertical channels 11.982 um and the
-  horizontal channel 11.976 um. A channel of exactly 12 um would put the pins
-  of the mirrored south row off the routing tracks. The east region is
-  52.5 um wide, sized so that the estimator forms a compact cluster.
+* As built (run top-15, the clean run of commit 7e75412): the slice
+  abstract is 115.182 x 167.400 um and the die 558.738 x 349.110 um
+  (195,061 um2, 1.60:1). The vertical channels are 11.970 um and the
+  horizontal channel 11.976 um, since a channel of exactly 12 um would put the
+  pins of the mirrored south row off the routing tracks. The west strip is
+  10.032 um wide and the east region 52.068 um, sized so that the estimator
+  forms a compact cluster.
 * West edge pins: 8 x (52 + 25) = 616 signal pins on 348 um, which fits on
   two layers at the ASAP7 pin pitch.
 

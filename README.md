@@ -31,6 +31,22 @@ flow of commit 2e38a4d has the offsets of top-13 again, with which top-13
 passed both clock checks, and an ECO slew swap. That flow has not been
 through sign-off yet.
 
+## Release 1.0
+
+Release 1.0 is the hand-off of run top-15, the clean `make signoff` of
+commit 7e75412: SIGNOFF PASS for `awb_slice` and SIGNOFF FAIL for `awb_top`.
+**The release is not signed off.** `make handoff` on that build writes, for
+both levels, the GDS, the LEF abstract (the top's as an outline), Liberty at
+SS, TT and FF, the netlist, the SPEF (one set of extraction rules serves
+every corner), the SDC for func and shift at each corner, the port budget
+tables and the as-built bus plan. `doc/integration.rst` describes each view
+and what checked it. The rows left open, each with its figure and cause, are
+in `signoff/pending` and under open items below: the top's clock skew at its
+ports and across both levels, one clock pin's slew at TT, and four data pins
+over the slew limit. `signoff run --release` was run on the slice only
+(see runs/top-15.rst); the top's release run would have open rows, which
+the release bars do not allow.
+
 ## RTL freeze
 
 The RTL is frozen at commit d7e1bba. Later RTL changes need a reason from a
