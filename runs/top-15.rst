@@ -91,6 +91,13 @@ top-13 now have more than 3.2 ps). slvt-share (1.6% top,
 simulations (40 chains), reset-sim, latency-sim and slice-check pass.
 flat-clock fails on skew: 130.6 ps against 100, insertion 440.5 ps passes.
 
+Release runs
+------------
+
+``signoff run --release`` on top-15's build, after the pending rows above:
+awb_slice SIGNOFF PASS (28 passed); awb_top SIGNOFF FAIL, 27 passed, with
+clocks and electrical failing, since the release bars take no open row.
+
 The clock
 ---------
 

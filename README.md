@@ -43,9 +43,9 @@ tables and the as-built bus plan. `doc/integration.rst` describes each view
 and what checked it. The rows left open, each with its figure and cause, are
 in `signoff/pending` and under open items below: the top's clock skew at its
 ports and across both levels, one clock pin's slew at TT, and four data pins
-over the slew limit. `signoff run --release` was run on the slice only
-(see runs/top-15.rst); the top's release run would have open rows, which
-the release bars do not allow.
+over the slew limit. `signoff run --release` on that build gives SIGNOFF
+PASS for the slice and SIGNOFF FAIL for the top, on its clocks and data slews
+(runs/top-15.rst).
 
 ## RTL freeze
 
