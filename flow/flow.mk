@@ -163,7 +163,7 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.stamp
 # views routed.
 ifneq ($(wildcard $(SLICE_BUILD)/final.odb),)
 $(SLICE_VIEWS)/routed.stamp: $(SLICE_BUILD)/final.spef FORCE
-	@$(FLOW_STAMP) $@ $(SLICE_BUILD)/final.odb $< $(SLICE_SDC) flow/views.tcl
+	@$(FLOW_STAMP) $@ $(SLICE_BUILD)/final.odb $< $(SLICE_SDC) flow/views.tcl flow/corner_libraries.tcl
 
 $(SLICE_VIEWS)/awb_slice_ss.lib $(SLICE_VIEWS)/awb_slice_tt.lib $(SLICE_VIEWS)/awb_slice_ff.lib: \
 		$(SLICE_VIEWS)/awb_slice_%.lib: $(SLICE_VIEWS)/routed.stamp $(FLOW_LIBS) $(FLOW_TT_LIBS)

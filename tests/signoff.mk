@@ -62,7 +62,8 @@ signoff: signoff-builds
 # in an openroad session of its own.
 $(TOP_VIEWS)/views.stamp: $(TOP_BUILD)/final.spef FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/final.odb $< $(TOP_SDC) $(SLICE_VIEWS)/awb_slice_ss.lib \
-		$(SLICE_VIEWS)/awb_slice_tt.lib $(SLICE_VIEWS)/awb_slice_ff.lib flow/top/views.tcl
+		$(SLICE_VIEWS)/awb_slice_tt.lib $(SLICE_VIEWS)/awb_slice_ff.lib flow/top/views.tcl \
+		flow/corner_libraries.tcl
 
 $(TOP_VIEWS)/awb_top_ss.lib $(TOP_VIEWS)/awb_top_tt.lib $(TOP_VIEWS)/awb_top_ff.lib: \
 		$(TOP_VIEWS)/awb_top_%.lib: $(TOP_VIEWS)/views.stamp $(FLOW_LIBS) $(FLOW_TT_LIBS)

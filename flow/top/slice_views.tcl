@@ -1,5 +1,5 @@
+source $::env(FLOW_DIR)/corner_libraries.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $::env(LIB_DIR)
 set views $::env(SLICE_VIEWS)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
@@ -8,16 +8,7 @@ suppress_message STA 1212
 # LIBRARIES
 # Each corner has its own openroad run. With two loaded, the fast view would
 # get the slow corner's clock-to-output and hide hold misses at the top.
-set suffix [dict get {ss SS tt TT ff FF} $corner]
-foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_2*.lib]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${suffix}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_libraries $corner
 
 read_db $::env(SLICE_DB)
 

@@ -34,7 +34,7 @@ top-gds: $(TOP_BUILD)/final.gds
 # the slice is routed, the explicit rules of flow/flow.mk build the same files
 # from its final database and take precedence over this pattern rule.
 $(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/place.odb FORCE
-	@$(FLOW_STAMP) $@ $< $(SLICE_SDC) flow/top/slice_views.tcl
+	@$(FLOW_STAMP) $@ $< $(SLICE_SDC) flow/top/slice_views.tcl flow/corner_libraries.tcl
 
 $(SLICE_VIEWS)/awb_slice_%.lib: $(SLICE_VIEWS)/views.stamp $(FLOW_LIBS) $(FLOW_TT_LIBS)
 	@mkdir -p $(TOP_BUILD)
