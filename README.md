@@ -114,12 +114,9 @@ estimate.
   the top carries this as hold margin at the slice pins.
 - In flat timing, the top's SDC bound on the slices' reset pins names a
   hierarchical pin and is ignored; sign-off times it on the slice's view.
-- The three view scripts and the hand-off SDC script each read one corner's
-  libraries; flow/corner_libraries.tcl holds one copy, which only the
-  hand-off script uses so far.
 - Three hops are longer than the plan's 260 um: readback address 272.7 um,
-  readback data 279.7 um and status 287.3 um (top-13 layout, all with
-  positive slack).
+  readback data 279.2 um and status 285.8 um (top-15), each with over 260 ps
+  of setup slack.
 - The top is 38% over its cell estimate (doc/specification.rst, Size).
 - Surviving mutants are listed in the verification note.
 
