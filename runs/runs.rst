@@ -649,6 +649,30 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations; sign-off DRC passes
      - :doc:`top-15`
+   * - top-16
+     - d7e1bba with the flow of 2e38a4d from the tree stage on top-15's placement
+     - global route
+     - 31,956
+     - 4,980
+     - 82.5
+     - -50.6
+     - -1,342.5
+     - 5.0
+     - 0
+     - not run
+     - :doc:`top-16`
+   * - top-16
+     - as above
+     - detailed route and ECO
+     - 31,956
+     - 4,980
+     - 82.5
+     - 30.1
+     - 0.0
+     - 6.8
+     - 0
+     - 0 router violations
+     - :doc:`top-16`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and
