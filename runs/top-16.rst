@@ -63,9 +63,15 @@ flat-clock fails again: register skew 111.2 ps against 100, from
 channel_east, insertion 451.7 ps. slvt-share, top-channels, bump-sources and
 the slice's scan shift pass, and the slice's sign-off gives SIGNOFF PASS.
 
+The top's sign-off, run as part of ``make signoff`` here: port skew now
+passes; clocks fails only on one clock pin, ``u_stat_east.q[12]/CLK``, at
+73.6 ps at TT against 60; electrical is open on one data pin,
+``_36620_/A``, at 323.9 ps at SS against 320; slack fails only on its stale
+pending row (this clone had the pending file of 2e38a4d).
+
 The old offsets took the flat skew from 130.6 to 111.2 ps but not under
-100 ps. In top-15 and top-16 the latest register is a status station in
-channel_east, whose region spreads over about 90 ps on the extracted wires
+100 ps. In top-15 and top-16 the latest register is ``u_stat_east.q[12]`` in
+channel_east, the same register whose clock pin fails the slew limit, whose region spreads over about 90 ps on the extracted wires
 against 35 ps at the tree stage. The tree is built and balanced on
 placement estimates and routed afterwards, so routing moves it; closing the
 skew needs the clock nets routed first or held through global route, which

@@ -26,10 +26,11 @@ now passes in both modes. Open, each in `signoff/pending`:
 - flat register skew 130.6 ps against 100, from the same tree;
 - four data pins over the 320 ps slew limit at SS, worst 391.9 ps.
 
-The clock items came with balance offsets measured again for top-15; the
-flow of commit 2e38a4d has the offsets of top-13 again, with which top-13
-passed both clock checks, and an ECO slew swap. That flow has not been
-through sign-off yet.
+The flow of commit 2e38a4d has the offsets of top-13 again and an ECO slew
+swap. Run from the tree stage on top-15's placement (top-16,
+runs/top-16.rst), it passes the port skew and leaves one clock pin at
+73.6 ps at TT, flat skew at 111.2 ps and one data pin at 323.9 ps. Both
+clock items come from one status station register, `u_stat_east.q[12]`.
 
 ## Release 1.0
 
@@ -99,7 +100,8 @@ estimate.
 ## Open items
 
 - The top's clock tree: in top-15, flat register skew 130.6 ps, port skew
-  66.2 ps at SS and one clock pin at 60.7 ps at TT. Global route and
+  66.2 ps at SS and one clock pin at 60.7 ps at TT; in top-16, flat skew
+  111.2 ps and the clock pin of `u_stat_east.q[12]` at 73.6 ps at TT. Global route and
   extraction read the clock regions 24 to 73 ps apart, by a different amount
   in each region, and the channel_east region spread over 87.6 ps on the
   extracted wires where the tree stage had 35 ps. The tree is balanced on
