@@ -18,10 +18,40 @@ proc clock_pins_over {limit} {
 # CLOCK LEAVES
 # A leaf that reaches registers far from its buffer gives them a slow edge
 # (116.6 ps at TT on the u_cfg_st1 registers, 100 um west of their buffer, and
-# 133.5 ps on u_cam0_st0 in top-7). The sinks on each side of the buffer, along
-# the leaf's longer axis, get a buffer of their own at their centre when that
-# side is over the limit. Returns the number of buffers added.
-proc split_clock_leaves {limit} {
+# 133.5 ps on u_cam0_st0 in top-7). The leaf's sinks are cut into groups no
+# wider than the tree builder's cluster diameter, each time at the widest gap
+# along the longer axis. The group nearest the buffer, and any group within
+# half a diameter of it, stays on it; every other group that holds a slow
+# pin gets a buffer of its own at its centre. The leaves were
+# once cut in two at the buffer, with the new buffer at the centre of one
+# side: in top-16 that left u_stat_east.q[12] 73 um from its new buffer,
+# beside the seven estimator registers that made up the rest of its side,
+# and its clock pin read 73.6 ps at TT in sign-off. Returns the number of
+# buffers added.
+proc sink_groups {sinks diameter} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $diameter || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    return [concat [sink_groups [lrange $sorted 0 $cut-1] $diameter] \
+        [sink_groups [lrange $sorted $cut end] $diameter]]
+}
+
+proc split_clock_leaves {limit {diameter 30}} {
     set leaf_buffer BUFx4_ASAP7_75t_SL
     set added 0
     set leaves {}
@@ -41,35 +71,36 @@ proc split_clock_leaves {limit} {
             lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] \
                 [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        set xs [lmap sink $sinks {lindex $sink 1}]
-        set ys [lmap sink $sinks {lindex $sink 2}]
-        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        foreach side {low high} {
-            set group {}
+        set groups {}
+        set nearest ""
+        set diameter_dbu [ord::microns_to_dbu $diameter]
+        foreach group [sink_groups $sinks $diameter_dbu] {
+            set count [llength $group]
+            set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double($count))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double($count))}]
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            lappend groups [list [lmap sink $group {lindex $sink 0}] $x $y $distance]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        foreach group $groups {
+            lassign $group pins x y distance
+            if {$distance == $nearest || $distance <= $diameter_dbu / 2} continue
             set slow 0
-            set sum_x 0
-            set sum_y 0
-            foreach sink $sinks {
-                lassign $sink pin x y
-                set offset [expr {$wide ? $x - $driver_x : $y - $driver_y}]
-                if {($side eq "low") != ($offset < 0)} continue
+            foreach pin $pins {
                 if {$pin in $slow_pins} {
                     set slow 1
                 }
-                lappend group $pin
-                incr sum_x $x
-                incr sum_y $y
             }
             if {!$slow} continue
-            set count [llength $group]
-            set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] \
-                [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-            insert_buffer -buffer_cell $leaf_buffer -load_pins $group -location $location \
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location \
                 -buffer_name leaf_split_$added -net_name ${name}_split
-            set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $group 0]]]
+            set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
             $new_net setSigType CLOCK
-            puts "clock leaf $name: $count sinks on the $side side to leaf_split_$added at $location"
+            puts [format "clock leaf %s: %d sinks %.1f um from the buffer to leaf_split_%d at %s" \
+                $name [llength $pins] [ord::dbu_to_microns $distance] $added $location]
             incr added
         }
     }

@@ -112,10 +112,13 @@ global_route -congestion_iterations 50 -congestion_report_file $build/congestion
 # 320 ps slew limit at SS after extraction in top-10 (worst 442 ps, on long
 # station and repeater nets), so the slews are repaired once more on global
 # route's wires. Without a margin here, top-13 still had 20 pins over the
-# limit after extraction, the worst at 399.6 ps, 25% over, so the margin is
-# 25%. In top-8 this repair never finished, with global route fighting the
-# M6 cuts under the M8 straps; on the four-row grid global route itself takes
-# 3.5 minutes.
+# limit after extraction, the worst at 399.6 ps, 25% over, so the margin was
+# 25%. That left one pin in top-16 at 323.9 ps after the ECO's slew swaps:
+# a BUFx3 driving a 117 um hop, which the detailed router took over 176 um
+# of wire. The margin is now 35%, so that such a net leaves global route
+# with room for half as much wire again. In top-8 this repair never
+# finished, with global route fighting the M6 cuts under the M8 straps; on
+# the four-row grid global route itself takes 3.5 minutes.
 #
 # Hold buffers then go in where the routed clocks leave a hold path short.
 # Global route moved the slice columns' clock by up to 27 ps from the
@@ -130,7 +133,7 @@ read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 puts "repair on routed wires: start [clock format [clock seconds] -format %H:%M:%S]"
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 20
 global_route -start_incremental
 puts "hold buffers: [insert_hold_buffers 5 20 5]"
 detailed_placement -max_displacement {60 90}
