@@ -391,7 +391,13 @@ the slack is the family's worst in flat timing of both netlists.
 Three hops are longer than the planned 260 um: readback address, readback
 data and status, each by less than 26 um and with over 260 ps of setup slack.
 The plan put the clock trunk on M6 and M7; as built, 13,241 um of the clock's
-13,413 um of wire is on M2 to M5, which has not been looked into.
+13,413 um of wire is on M2 to M5 (top-15). In top-16's final database the
+clock nets that drive clock buffers, gates or slices (3,673 um) lie 92.9% on
+M4 and M5 and 1.6% on M6 and M7: the global router, given M4 to M7 for clock
+nets, takes the lowest layers that have room. The leaf nets, which reach
+registers only (10,213 um with the split leaves), lie 71% on M2 and M3 and do
+not keep to the clock layers, so a long leaf is slower on its routed wires
+than the tree stage's estimate on M5.
 
 The readback round trip counts the estimator's address register, the ch1
 station, the slice's input register, the SRAM, the slice's output register,
