@@ -7,9 +7,10 @@ set build $::env(BUILD_DIR)
 # needs no placement or routing. With ECO_BUFFERS=1, hold paths whose cells
 # are RVT already and slews over the limit get buffers as well, which are
 # legalized into the gaps of the filler cells and routed again. That detailed
-# route takes as long as the first one (its first pass alone read 10% done
-# after 4 minutes at 15 GB, as in the routing stage), so the flow puts its
-# buffers in before detailed routing and leaves this off.
+# route takes about as long as the first one (its first pass alone read 10%
+# done after 4 minutes at 15 GB, as in the routing stage), so the flow puts
+# most of its buffers in before detailed routing and this stage adds the few
+# that extraction shows are still missing.
 
 if {$::env(ECO_STEP) eq "extract"} {
     eco_extract {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}

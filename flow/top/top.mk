@@ -133,10 +133,12 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 
 # ECO
 # Setup and hold repair on the extracted layout by threshold swaps, which need
-# no routing. With TOP_ECO_BUFFERS=1 it adds slew and hold buffers and routes
-# again, which takes as long as the routing stage. It writes the final
+# no routing, then slew and hold buffers, which are routed again. In top-17
+# the swaps left hold at -7.3 ps at FF on scan_in[32] into u_gain1_st0, whose
+# cells were RVT already, so the stage adds buffers where swaps cannot close
+# a path. With TOP_ECO_BUFFERS=0 it makes the swaps only. It writes the final
 # database and DEF.
-TOP_ECO_BUFFERS ?= 0
+TOP_ECO_BUFFERS ?= 1
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl \
