@@ -673,6 +673,30 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations
      - :doc:`top-16`
+   * - top-17
+     - d7e1bba with the routing stage of 1290af0 on top-16's tree stage
+     - global route
+     - 32,631
+     - 5,072
+     - 82.5
+     - -61.0
+     - -3,542.6
+     - 5.0
+     - 0
+     - not run
+     - :doc:`top-17`
+   * - top-17
+     - as above
+     - detailed route and ECO
+     - 32,631
+     - 5,072
+     - 82.5
+     - 25.2
+     - 0.0
+     - -7.3 (both corners in one session; +11.2 on the fast corner alone)
+     - 0
+     - 0 router violations
+     - :doc:`top-17`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and
