@@ -109,10 +109,13 @@ The ECO stage was run once more with ``ECO_BUFFERS=1``: it put in 10 slew
 and 6 hold buffers (its own estimate then +3.4 ps), but its detailed route
 was still in the first pass after 75 minutes and was stopped.
 
-The port's input delay counts from a register's clock arrival. In the ECO
-and finish stages, which load both corners in one session, that arrival
-read 229.1 ps at FF. Timed with the fast corner alone, as sign-off times
-each corner, it reads 247.6 ps and the same path has +11.2 ps of hold
-(top-16's sign-off read +12.4 ps on it). The flow's hold figure on paths
-from ports is therefore up to 18 ps harsher than sign-off's, and the ECO's
-buffers were switched off again (09ae0ff).
+The port's input delay counts from a register's clock arrival near the
+mean (the SDC's port budgets). In the ECO and finish stages, which load both
+corners in one session, that register read 229.1 ps at FF. A session of our
+own with the fast corner alone, the slice's FF view and the SPEF read
+247.6 ps there and +11.2 ps on the path, and the ECO's buffers were switched
+off again on that reading (09ae0ff). That reading was wrong for sign-off:
+in the clean run (top-18) sign-off and the flat timing check both take the
+reference at 230.5 ps (``est_rb_req[6]``) and read -5.9 ps on this path in
+func and shift mode. Why the own session chose another reference register
+was not found. The buffers are on again by default.

@@ -133,17 +133,13 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 
 # ECO
 # Setup and hold repair on the extracted layout by threshold swaps, which need
-# no routing. With TOP_ECO_BUFFERS=1 it adds slew and hold buffers as well and
-# routes again, which takes longer than the routing stage (over 75 minutes in
-# the first pass alone in top-17). It writes the final database and DEF.
-#
-# In top-17 the stage and the finish stage read hold -7.3 ps at FF on
-# scan_in[32] into u_gain1_st0.q[14], whose cells are RVT already. That port's
-# input delay counts from a register's clock arrival, and with both corners
-# loaded that arrival read 229.1 ps at FF; timed with the fast corner alone,
-# as sign-off times it, it is 247.6 ps and the path has +11.2 ps. The buffers
-# are therefore left off.
-TOP_ECO_BUFFERS ?= 0
+# no routing, then slew and hold buffers, which are routed again. In top-18
+# sign-off read hold -5.9 ps at FF on scan_in[32] into u_gain1_st0.q[14],
+# whose path cells are RVT already, so only a buffer closes it. The buffers'
+# detailed route takes longer than the routing stage's (its first pass alone
+# ran over 75 minutes in top-17). With TOP_ECO_BUFFERS=0 the stage makes the
+# swaps only. It writes the final database and DEF.
+TOP_ECO_BUFFERS ?= 1
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) $(TOP_SDC) flow/setup.tcl \
