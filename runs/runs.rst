@@ -693,10 +693,34 @@ placed top with north up, in the colours of the slice's picture.
      - 82.5
      - 25.2
      - 0.0
-     - -7.3 (both corners in one session; +11.2 on the fast corner alone)
+     - -7.3 (sign-off reads -5.9 on the same path in top-18)
      - 0
      - 0 router violations
      - :doc:`top-17`
+   * - top-18
+     - d7e1bba with the flow of 1290af0 to detailed route and 09ae0ff after it, clean run
+     - global route
+     - 32,631
+     - 5,072
+     - 82.5
+     - -61.0
+     - -3,542.6
+     - 5.0
+     - 0
+     - not run
+     - :doc:`top-18`
+   * - top-18
+     - as above
+     - detailed route and ECO
+     - 32,631
+     - 5,072
+     - 82.5
+     - 25.2
+     - 0.0
+     - -5.9 in sign-off (-7.3 at the finish stage)
+     - 0
+     - 0 router violations
+     - :doc:`top-18`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

@@ -1,0 +1,111 @@
+top-18: the clean run of compact clock leaves and a 35% slew margin
+==================================================================
+
+top-18 is ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone with
+``build/`` linked to an empty folder and 8 threads. It started at commit
+1290af0 and rebuilt the slice (slice-23) and the top from RTL through the
+top's detailed route. The run was then stopped as the top's ECO stage began
+and started again in the same clone at f9268d7 (ECO buffers on), which was
+stopped in the ECO's detailed route, and then at 09ae0ff (ECO buffers off);
+2cf072c, which only empties ``signoff/pending``, was checked out before the
+sign-off runs began. The stamps kept every stage before the ECO stage, whose
+inputs had not changed. The builds took 3,357 s for the slice and 10,551 s
+for the top, with the top's detailed route at 7,737 s; top-17 ran beside it
+for most of that time.
+
+Slice (slice-23)
+----------------
+
+The slice's routed database and netlist came out identical to slice-22's
+byte for byte (8 threads here, 12 there). ``signoff run``: SIGNOFF PASS,
+27 passed, setup +0.46 ps and hold +3.19 ps.
+
+Top
+---
+
+Global route, detailed route and the ECO stage read exactly as in top-17:
+the same global-route summary, the same router violation counts in every
+pass, and a routed database identical to top-17's byte for byte (6 threads
+there, 8 here). After its swaps the ECO stage read setup +25.2 ps, no slew
+over the limit and hold -7.3 ps at FF.
+
+The project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat-timing
+     - FAIL: hold -5.9 ps at FF in func and -5.6 ps in shift, both on
+       ``scan_in[32]`` into ``u_gain1_st0.q[14]/SI``; setup +0.5 ps (inside
+       a slice), hold at SS +26.7 ps
+   * - flat-clock
+     - PASS: register skew 84.1 ps (limit 100), from ``u_cam6_st0.q[0]`` at
+       342.5 ps to ``u_estimator.tag_index[2][4]`` at 426.6 ps; insertion
+       433.8 ps (limit 595)
+   * - slvt-share
+     - PASS: 1.6% at the top
+   * - top-channels
+     - PASS: at most 11.976 um
+   * - bump-sources
+     - PASS
+   * - scan-sim-slice, scan-sim-top
+     - PASS
+   * - reset-sim, latency-sim, slice-check
+     - PASS
+
+The top's ``signoff run``: SIGNOFF FAIL, 27 passed, failed only on slack,
+by one endpoint: hold -5.91 ps at FF in func and shift mode on
+``scan_in[32]`` into ``u_gain1_st0.q[14]/SI`` (+10.9 ps at TT). The input
+delay of ``scan_in[32]`` counts from ``est_rb_req[6]/CLK`` at 230.5 ps at
+FF, and the capturing register is clocked at 285.7 ps. Its two path cells
+are RVT buffers, which no swap can slow.
+
+.. list-table:: Top sign-off figures
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - setup, func, SS
+     - +25.2 ps
+     - 0
+   * - hold, func and shift, FF
+     - -5.9 ps (1 of 11,408 endpoints)
+     - 0
+   * - port skew, isp_clk, SS
+     - 34.0 ps (mean 352.7 ps)
+     - 47.15 ps
+   * - clock slew, TT
+     - 54.0 ps on ``u_gain3_st3.q[22]/CLK``
+     - 60 ps
+   * - data slew, SS
+     - 314.3 ps on ``_20852_/C``
+     - 320 ps
+   * - static IR drop
+     - 1.84% VDD, 1.84% VSS
+     - 2%
+   * - DRC, LVS, routing
+     - pass
+     -
+
+Both levels' rows in ``runs/signoff.csv`` were written by this run. The
+clock items of top-15 and top-16 (port skew, the slow clock pin of
+``u_stat_east.q[12]``) and the data slews now pass, and so does flat skew.
+
+What it decided
+---------------
+
+* Compact leaf groups close the clock items that three rounds of balance
+  offsets did not (top-13, top-15, top-16): the slow pin was a split-leaf
+  artefact, not a routing one.
+* The 35% slew margin after global route leaves no pin over the limit
+  after the ECO's two swaps, at a cost of 314 more repair buffers and
+  setup -61.0 ps instead of -50.6 ps at global route; the ECO stage still
+  reached +25.2 ps.
+* Hold at ports is only as good as the hold buffers after global route,
+  whose 5 ps margin was taken up here by extraction: this path had
+  positive slack at global route and -5.9 ps in sign-off. The ECO stage's
+  buffers are on by default from 30b3ca4; their detailed route has not run
+  to its end on this layout.

@@ -9,28 +9,25 @@ SRAMs. The top (`awb_top`) holds the estimator, which reads each slice at its
 end of frame and sends R and B gains back to the camera, an AHB-Lite slave
 with its register file, and the pipeline stations of the long buses.
 
-<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-15, on slice-22): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
+<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-18, on slice-23): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
-**Status: not signed off.** The last clean run, top-15, is `make signoff
-SIGNOFF_RECORD=--record` in a fresh clone of commit 7e75412 with an empty
-build folder (runs/top-15.rst). It rebuilt both levels from RTL to GDS in
-3 h 33 min. The slice gives SIGNOFF PASS (run slice-22, whose routed layout
-is identical to slice-21's). The top gives SIGNOFF FAIL with 25 checks
-passed: setup (+5.3 ps), hold (+6.9 ps), DRC, LVS, IR (1.84%) and RTL
-matching pass, and both levels have their rows in `runs/signoff.csv`. Of the
-project's own checks, all pass except the flat clock check, and flat timing
-now passes in both modes. Open, each in `signoff/pending`:
+**Status: not signed off.** The last clean run, top-18, is `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone with an empty build folder
+(runs/top-18.rst). It rebuilt both levels from RTL with the flow of commit
+1290af0 to the top's detailed route and of 09ae0ff after it. The slice gives
+SIGNOFF PASS (slice-23, identical to slice-22). The top gives SIGNOFF FAIL
+on one item: hold -5.9 ps at FF, in func and shift mode, on one of 11,408
+endpoints, `scan_in[32]` into `u_gain1_st0.q[14]/SI`. Its clocks (port skew
+and clock slew) and data slews now pass, and so do setup (+25.2 ps at the
+ECO stage), DRC, LVS and IR. Of the project's own checks, all pass except
+flat timing, on the same path (-5.9 ps); flat register skew is 84.1 ps
+against 100. Open, each in `signoff/pending`:
 
-- the top's clocks: port skew 66.2 ps at SS against 47.15, and clock slew
-  60.7 ps at TT against 60 on one station register;
-- flat register skew 130.6 ps against 100, from the same tree;
-- four data pins over the 320 ps slew limit at SS, worst 391.9 ps.
-
-The flow of commit 2e38a4d has the offsets of top-13 again and an ECO slew
-swap. Run from the tree stage on top-15's placement (top-16,
-runs/top-16.rst), it passes the port skew and leaves one clock pin at
-73.6 ps at TT, flat skew at 111.2 ps and one data pin at 323.9 ps. Both
-clock items come from one status station register, `u_stat_east.q[12]`.
+- the top's hold on `scan_in[32]` into `u_gain1_st0.q[14]/SI`, -5.9 ps at
+  FF in sign-off and in flat timing. The path's cells are RVT already, so
+  the ECO stage's threshold swaps cannot slow it; the ECO stage's buffers,
+  which can, are on by default from commit 30b3ca4, and their detailed route
+  has not yet run to the end on this layout.
 
 ## Release 1.0
 
@@ -47,6 +44,9 @@ ports and across both levels, one clock pin's slew at TT, and four data pins
 over the slew limit. `signoff run --release` on that build gives SIGNOFF
 PASS for the slice and SIGNOFF FAIL for the top, on its clocks and data slews
 (runs/top-15.rst).
+
+The later clean run top-18 leaves the top one hold endpoint short of sign-off
+(above); the hand-off has not been rebuilt from it.
 
 ## RTL freeze
 
@@ -77,40 +77,42 @@ estimate.
 | Estimator read address to data | at most 8 cycles | 6 in every slice | `make latency-sim`, 4c64337 |
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
 | ISP clock, top placed | 0.943 ns | WNS +35.3 ps | top-12, 2139612 |
-| ISP clock, top routed and extracted | 0.943 ns | setup +5.3 ps at SS, hold +6.9 ps at FF | sign-off run of top-15, 7e75412 |
-| ISP clock, slice routed and extracted | 0.943 ns | setup +0.5 ps at SS, hold +3.2 ps at FF | sign-off run of slice-22, 7e75412 |
+| ISP clock, top routed and extracted | 0.943 ns | setup +25.2 ps at SS, hold -5.9 ps at FF on one endpoint (fails) | sign-off run of top-18, 09ae0ff |
+| ISP clock, slice routed and extracted | 0.943 ns | setup +0.5 ps at SS, hold +3.2 ps at FF | sign-off runs of slice-22 (7e75412) and slice-23 (1290af0), identical layouts |
 | Slice insertion and register skew | 250 ps and 40 ps before derate | 171 ps from the pin and 36 ps | slice-21, 186973e |
 | Slice static IR drop | 1.0% | 0.23% with the SRAM power estimates | sign-off run of slice-21, 186973e (slice-22 is the same layout) |
-| Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-22, 7e75412 |
+| Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-23, 1290af0 |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
-| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make signoff`, top-15, 7e75412 |
+| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make signoff`, top-18, 09ae0ff |
 | Slice utilization at floorplan | 53% | 53.0% | CI floorplan check, 8f21f66 |
-| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-15, 7e75412 |
+| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-18, 09ae0ff |
 | Block outline | near 1.6:1 | 558.7 x 349.1 um (1.60:1), 195,061 um2 | top-15, 7e75412 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 30/30, 18/20; top 30/30, 19/20 | sign-off mutants, 7823d56 |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
-| Flat insertion delay, skew | 595 ps with derate, 100 ps | 440.5 ps, 130.6 ps (skew fails) | `make signoff`, top-15, 7e75412 |
-| Setup and hold, both modes, flat | met | setup +0.5 ps, hold +3.2 ps, both inside a slice | `make signoff`, top-15, 7e75412 |
-| Top static IR drop | 2.0% | 1.84% at the slices' 77.17 mW | sign-off run of top-15, 7e75412 |
-| Top port skew, clock slew | 47.15 ps, 60 ps | 66.2 ps at SS, 60.7 ps at TT (both fail) | sign-off run of top-15, 7e75412 |
-| Top data slew | 320 ps | 391.9 ps on 4 pins at SS (open) | sign-off run of top-15, 7e75412 |
+| Flat insertion delay, skew | 595 ps with derate, 100 ps | 433.8 ps, 84.1 ps | `make signoff`, top-18, 09ae0ff |
+| Setup and hold, both modes, flat | met | setup +0.5 ps inside a slice; hold -5.9 ps (func) and -5.6 ps (shift) at FF on `scan_in[32]` (fails) | `make signoff`, top-18, 09ae0ff |
+| Top static IR drop | 2.0% | 1.84% at the slices' 77.17 mW | sign-off run of top-18, 09ae0ff |
+| Top port skew, clock slew | 47.15 ps, 60 ps | 34.0 ps at SS, 54.0 ps at TT | sign-off run of top-18, 09ae0ff |
+| Top data slew | 320 ps | 314.3 ps at SS, no pin over | sign-off run of top-18, 09ae0ff |
 | Die area at RTL freeze | slice at most 19,380 um2, top at most 196,100 um2 | 19,281 and 195,061 um2 | sign-off runs of slice-22 and top-15 |
 
 ## Open items
 
-- The top's clock tree: in top-15, flat register skew 130.6 ps, port skew
-  66.2 ps at SS and one clock pin at 60.7 ps at TT; in top-16, flat skew
-  111.2 ps and the clock pin of `u_stat_east.q[12]` at 73.6 ps at TT. Global route and
-  extraction read the clock regions 24 to 73 ps apart, by a different amount
-  in each region, and the channel_east region spread over 87.6 ps on the
-  extracted wires where the tree stage had 35 ps. The tree is balanced on
-  estimates plus fixed offsets; the clock nets are not routed first or held
-  between global route and extraction.
-- One data net (`u_rbd3_st.q[60]`, an x1 station flop) took 164 um of wire
-  in detailed routing for a 46 um hop and is over the slew limit. The ECO
-  stage can add buffers and route again (`TOP_ECO_BUFFERS=1`), but that
-  detailed route takes as long as the first one (runs/top-14.rst).
+- The top's hold on `scan_in[32]` into `u_gain1_st0.q[14]/SI`: -5.9 ps at
+  FF in sign-off and flat timing (top-18). Only a buffer can close it, and
+  the ECO stage's buffered detailed route takes longer than the routing
+  stage's. In the ECO and finish stages, which load both corners in one
+  session, this path read -7.3 ps; a fast-corner-only session of our own read
+  +11.2 ps, because the port budget there took a different reference
+  register, which was not explained (runs/top-17.rst).
+- The clock tree closes in top-18 (port skew, clock slew and flat register
+  skew 84.1 ps pass), but it is still balanced on estimates plus fixed
+  offsets by region, and global route and extraction read the regions'
+  middles 38 to 91 ps apart (top-17); the clock nets are not routed first or
+  held between global route and extraction.
+  The leaf nets keep to signal layers (71% of their wire on M2 and M3 in
+  top-16).
 - The slice's view reads hold at its input pins about 4 ps kinder than flat
   timing, from the slice's clock wire between its pin and its first buffer;
   the top carries this as hold margin at the slice pins.
