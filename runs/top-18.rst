@@ -108,4 +108,8 @@ What it decided
   whose 5 ps margin was taken up here by extraction: this path had
   positive slack at global route and -5.9 ps in sign-off. The ECO stage's
   buffers are on by default from 30b3ca4; their detailed route has not run
-  to its end on this layout.
+  to its end on this layout. On the same routed database (top-17's scratch
+  folder, identical to top-18's), the buffered ECO put in 10 slew and 6 hold
+  buffers and read hold +3.4 ps at FF on its own timing; its detailed route,
+  at 8 threads beside a CI run, was still in its first pass after 74
+  minutes.
