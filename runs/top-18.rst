@@ -110,6 +110,16 @@ What it decided
   buffers are on by default from 30b3ca4; their detailed route has not run
   to its end on this layout. On the same routed database (top-17's scratch
   folder, identical to top-18's), the buffered ECO put in 10 slew and 6 hold
-  buffers and read hold +3.4 ps at FF on its own timing; its detailed route,
-  at 8 threads beside a CI run, was still in its first pass after 74
-  minutes.
+  buffers and read hold +3.4 ps at FF on its own timing. Its detailed
+  route, at 8 threads beside a CI run, took 1 h 34 min (the whole ECO
+  stage 5,990 s) and ended with no violations; the finish stage then read
+  setup +25.4 ps and hold +3.6 ps at FF. ``signoff run --only
+  slack,clocks,electrical,parasitics`` on that database, in a copy of this
+  build: hold +4.8 ps at FF (``scan_in[36]`` into
+  ``u_estimator.u_vote.word_carry_q[5]/SI``), setup +25.4 ps, clocks pass,
+  but electrical fails: 7 pins over the slew limit at SS, worst
+  ``_20852_/C`` at 495.8 ps and ``wire20584/Y`` at 477.8 ps (314.3 ps
+  before this ECO), and 1 at TT. ``wire20584`` is one of the ECO's slew
+  buffers; the cause, presumably its legalization into the fillers' gaps
+  away from where it was meant to go, was not looked into. This is not a
+  clean run and not a sign-off of record.

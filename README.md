@@ -105,7 +105,11 @@ estimate.
   stage's. In the ECO and finish stages, which load both corners in one
   session, this path read -7.3 ps; a fast-corner-only session of our own read
   +11.2 ps, because the port budget there took a different reference
-  register, which was not explained (runs/top-17.rst).
+  register, which was not explained (runs/top-17.rst). On top-18's routed
+  database the ECO stage's buffers (1 h 34 min of detailed route) closed
+  that hold (+4.8 ps in sign-off's slack check) but left 7 pins over the
+  slew limit at SS, worst 495.8 ps, around one of its own slew buffers
+  (runs/top-18.rst); not looked into.
 - The clock tree closes in top-18 (port skew, clock slew and flat register
   skew 84.1 ps pass), but it is still balanced on estimates plus fixed
   offsets by region, and global route and extraction read the regions'
