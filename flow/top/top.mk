@@ -137,8 +137,10 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 # sign-off read hold -5.9 ps at FF on scan_in[32] into u_gain1_st0.q[14],
 # whose path cells are RVT already, so only a buffer closes it. The buffers'
 # detailed route takes longer than the routing stage's (its first pass alone
-# ran over 75 minutes in top-17). With TOP_ECO_BUFFERS=0 the stage makes the
-# swaps only. It writes the final database and DEF.
+# ran over 75 minutes in top-17). On top-18's routed database it closed that
+# hold but left 7 pins over the slew limit at SS around one of its own slew
+# buffers (runs/top-18.rst), which is still open. With TOP_ECO_BUFFERS=0 the
+# stage makes the swaps only. It writes the final database and DEF.
 TOP_ECO_BUFFERS ?= 1
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
