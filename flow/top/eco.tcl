@@ -5,8 +5,8 @@ set build $::env(BUILD_DIR)
 # The top's last timing repair, on the routed and extracted database. Setup
 # takes the next faster threshold flavour and hold the next slower one, which
 # needs no placement or routing. With ECO_BUFFERS=1, hold paths whose cells
-# are RVT already and slews over the limit get buffers as well, which are
-# legalized into the gaps of the filler cells and routed again. That detailed
+# are RVT already get buffers as well, which are legalized into the gaps of
+# the filler cells and routed again. That detailed
 # route takes about as long as the first one (its first pass alone read 10%
 # done after 4 minutes at 15 GB, as in the routing stage), so the flow puts
 # most of its buffers in before detailed routing and this stage adds the few
@@ -67,8 +67,13 @@ if {!$buffers} {
 }
 
 # BUFFERS
+# Only hold buffers, placed at their load pins. Slews are the swaps' job:
+# repair_design here has no parasitics for the routed nets (EST-0027) and
+# falls back to wire load models. On top-18's routed database it then found
+# 10 slew misses where extraction read none, and buffered each net with an
+# HB1xp67 some 120 um from its load; sign-off read 7 pins over the limit at
+# SS after that detailed route, the worst 495.8 ps (runs/top-18.rst).
 source $::env(FLOW_DIR)/top/edits.tcl
-repair_design -slew_margin 10 -cap_margin 10
 dict set counts "hold buffers" [insert_hold_buffers $hold_margin $slice_hold_margin $setup_margin]
 set after [eco_figures after]
 

@@ -133,14 +133,13 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 
 # ECO
 # Setup and hold repair on the extracted layout by threshold swaps, which need
-# no routing, then slew and hold buffers, which are routed again. In top-18
-# sign-off read hold -5.9 ps at FF on scan_in[32] into u_gain1_st0.q[14],
-# whose path cells are RVT already, so only a buffer closes it. The buffers'
-# detailed route takes longer than the routing stage's (its first pass alone
-# ran over 75 minutes in top-17). On top-18's routed database it closed that
-# hold but left 7 pins over the slew limit at SS around one of its own slew
-# buffers (runs/top-18.rst), which is still open. With TOP_ECO_BUFFERS=0 the
-# stage makes the swaps only. It writes the final database and DEF.
+# no routing, then hold buffers, which are routed again. In top-18 sign-off
+# read hold -5.9 ps at FF on scan_in[32] into u_gain1_st0.q[14], whose path
+# cells are RVT already, so only a buffer closes it. The buffers' detailed
+# route takes longer than the routing stage's (1 h 34 min at 8 threads on
+# top-18's routed database). The stage's slew buffers were dropped after that
+# try, in which they broke 7 slews (runs/top-18.rst). With TOP_ECO_BUFFERS=0
+# the stage makes the swaps only. It writes the final database and DEF.
 TOP_ECO_BUFFERS ?= 1
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SLICE_LIBS) FORCE
