@@ -123,3 +123,59 @@ What it decided
   buffers; the cause, presumably its legalization into the fillers' gaps
   away from where it was meant to go, was not looked into. This is not a
   clean run and not a sign-off of record.
+
+The ECO's slew buffers, and a third try without them
+----------------------------------------------------
+
+The ECO stage's ``repair_design`` had no parasitics for the routed nets
+(``EST-0027`` in its log) and fell back to wire load models. It found 10
+slew misses where the stage's own timing on the extracted parasitics read
+none after the swaps, and buffered each of the 10 nets with an
+``HB1xp67`` placed near the driver, about 120 um from the one load:
+``wire20584`` sat at (278.7, 179.6) um and drove ``_20852_/C`` at (387.4,
+191.7) um. That was the cause of the 7 slews, not the legalization; every
+new cell moved within its diamond search.
+
+Commit 6cd4b63 takes ``repair_design`` out of the ECO stage, which keeps
+its threshold swaps for slews and adds hold buffers only. The third try ran
+that stage on the same routed database and extraction at 6 threads, beside
+the clean run top-19's slice and top stages: 13 setup, 7 hold and 2 slew
+swaps, 6 hold buffers, 6 cells placed and 11 nets routed again. The stage
+read setup +25.2 ps and hold +3.4 ps at FF after its edits; its detailed
+route took 2 h 12 min and ended with no violations (the whole stage 8,182
+s). The finish stage read setup +25.4 ps and hold +3.5 ps.
+
+``signoff run --only slack,clocks,electrical,parasitics`` on that database,
+in a copy of this build at d9d46c1 (``signoff/pending`` empty): all four
+pass.
+
+.. list-table:: Third ECO try, sign-off's slack, clocks and electrical
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - setup, func, SS
+     - +25.4 ps, ``u_estimator.u_vote.settled`` to
+       ``u_estimator.u_divider.remainder[3]``
+     - 0
+   * - hold, func and shift, FF
+     - +4.8 ps, ``scan_in[36]`` to
+       ``u_estimator.u_vote.word_carry_q[5]/SI``
+     - 0
+   * - port skew, isp_clk, SS
+     - 33.9 ps
+     - 47.15 ps
+   * - clock slew, TT
+     - 54.0 ps
+     - 60 ps
+   * - data slew, SS
+     - 314.3 ps on ``_20852_/C``, no pin over
+     - 320 ps
+   * - capacitance
+     - 15.8 fF at FF on ``_21101_/Y``
+     - 23.04 fF
+
+DRC, LVS, IR and the rest of sign-off were not run on this database, nor
+were the project's own checks, and it is not a clean run; it tested the
+ECO stage before the clean run top-19.
