@@ -21,13 +21,16 @@ endpoints, `scan_in[32]` into `u_gain1_st0.q[14]/SI`. Its clocks (port skew
 and clock slew) and data slews now pass, and so do setup (+25.2 ps at the
 ECO stage), DRC, LVS and IR. Of the project's own checks, all pass except
 flat timing, on the same path (-5.9 ps); flat register skew is 84.1 ps
-against 100. Open, each in `signoff/pending`:
+against 100.
 
-- the top's hold on `scan_in[32]` into `u_gain1_st0.q[14]/SI`, -5.9 ps at
-  FF in sign-off and in flat timing. The path's cells are RVT already, so
-  the ECO stage's threshold swaps cannot slow it; the ECO stage's buffers,
-  which can, are on by default from commit 30b3ca4, and their detailed route
-  has not yet run to the end on this layout.
+Since top-18, the top's ECO stage adds hold buffers and no longer runs
+`repair_design`, which had no parasitics for the routed nets and buffered
+on wire load models (commit 6cd4b63). On top-18's routed database that
+stage closed the hold (+4.8 ps at FF), and sign-off's slack, clocks,
+electrical and parasitics checks all pass on its result (runs/top-18.rst).
+That is not a clean run: DRC, LVS, IR and the project's own checks were not
+run on it. `signoff/pending` is empty from commit d9d46c1 on, and no clean
+run of that commit or a later one is recorded here yet.
 
 ## Release 1.0
 
@@ -100,16 +103,12 @@ estimate.
 ## Open items
 
 - The top's hold on `scan_in[32]` into `u_gain1_st0.q[14]/SI`: -5.9 ps at
-  FF in sign-off and flat timing (top-18). Only a buffer can close it, and
-  the ECO stage's buffered detailed route takes longer than the routing
-  stage's. In the ECO and finish stages, which load both corners in one
-  session, this path read -7.3 ps; a fast-corner-only session of our own read
-  +11.2 ps, because the port budget there took a different reference
-  register, which was not explained (runs/top-17.rst). On top-18's routed
-  database the ECO stage's buffers (1 h 34 min of detailed route) closed
-  that hold (+4.8 ps in sign-off's slack check) but left 7 pins over the
-  slew limit at SS, worst 495.8 ps, around one of its own slew buffers
-  (runs/top-18.rst); not looked into.
+  FF in sign-off and flat timing in top-18, closed by the ECO stage's hold
+  buffers on the same routed database (+4.8 ps in sign-off's slack check),
+  not yet in a clean run. In the ECO and finish stages, which load both
+  corners in one session, this path read -7.3 ps; a fast-corner-only
+  session of our own read +11.2 ps, because the port budget there took a
+  different reference register, which was not explained (runs/top-17.rst).
 - The clock tree closes in top-18 (port skew, clock slew and flat register
   skew 84.1 ps pass), but it is still balanced on estimates plus fixed
   offsets by region, and global route and extraction read the regions'
