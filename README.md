@@ -9,7 +9,7 @@ SRAMs. The top (`awb_top`) holds the estimator, which reads each slice at its
 end of frame and sends R and B gains back to the camera, an AHB-Lite slave
 with its register file, and the pipeline stations of the long buses.
 
-<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-18, on slice-23): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
+<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-19, on slice-24): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
 **Status: not signed off.** The last clean run, top-18, is `make signoff
 SIGNOFF_RECORD=--record` in a fresh clone with an empty build folder
