@@ -84,7 +84,7 @@ names are the bench runs listed in the verification note (``slice:NAME`` and
      - clock-tree runs of both levels (slice: 179 ps insertion and 26 ps
        register skew before derate at the tree, 218 ps and 66 ps after
        routing, runs slice-9 and slice-12); the flat clock check (``make
-       flat-clock``): in top-18 insertion 433.8 ps and register skew
+       flat-clock``): in top-18 and top-19 insertion 433.8 ps and register skew
        84.1 ps pass; in top-15 register skew was 130.6 ps and failed
    * - R8
      - Slice port budgets of 40% in and 60% out leave the top too little for

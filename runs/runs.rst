@@ -721,6 +721,30 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations
      - :doc:`top-18`
+   * - top-19
+     - d7e1bba with the flow of d9d46c1, clean run
+     - global route
+     - 32,631
+     - 5,072
+     - 82.5
+     - -61.0
+     - -3,542.6
+     - 5.0
+     - 0
+     - not run
+     - :doc:`top-19`
+   * - top-19
+     - as above
+     - detailed route and ECO
+     - 32,637
+     - 5,072
+     - 82.5
+     - 25.4
+     - 0.0
+     - 4.8 in sign-off (3.5 at the finish stage)
+     - 0
+     - 0 router violations
+     - :doc:`top-19`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

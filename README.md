@@ -11,26 +11,22 @@ with its register file, and the pipeline stations of the long buses.
 
 <img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-19, on slice-24): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
-**Status: not signed off.** The last clean run, top-18, is `make signoff
-SIGNOFF_RECORD=--record` in a fresh clone with an empty build folder
-(runs/top-18.rst). It rebuilt both levels from RTL with the flow of commit
-1290af0 to the top's detailed route and of 09ae0ff after it. The slice gives
-SIGNOFF PASS (slice-23, identical to slice-22). The top gives SIGNOFF FAIL
-on one item: hold -5.9 ps at FF, in func and shift mode, on one of 11,408
-endpoints, `scan_in[32]` into `u_gain1_st0.q[14]/SI`. Its clocks (port skew
-and clock slew) and data slews now pass, and so do setup (+25.2 ps at the
-ECO stage), DRC, LVS and IR. Of the project's own checks, all pass except
-flat timing, on the same path (-5.9 ps); flat register skew is 84.1 ps
-against 100.
+**Status: signed off at commit d9d46c1.** The clean run top-19 is `make
+signoff SIGNOFF_RECORD=--record` at that commit, in a fresh clone with an
+empty build folder, run once from RTL to GDS without a stop
+(runs/top-19.rst). It gave SIGNOFF PASS for `awb_slice` (slice-24,
+identical to slice-23) and for `awb_top`, and every project check passed
+(`PROJECT SIGNOFF PASS: 12 checks`), with `signoff/pending` empty. The
+top's setup is +25.4 ps at SS and its hold +4.8 ps at FF; flat timing reads
+setup +0.5 ps and hold +2.8 ps, flat register skew 84.1 ps against 100.
+Later commits change only records and documents.
 
-Since top-18, the top's ECO stage adds hold buffers and no longer runs
-`repair_design`, which had no parasitics for the routed nets and buffered
-on wire load models (commit 6cd4b63). On top-18's routed database that
-stage closed the hold (+4.8 ps at FF), and sign-off's slack, clocks,
-electrical and parasitics checks all pass on its result (runs/top-18.rst).
-That is not a clean run: DRC, LVS, IR and the project's own checks were not
-run on it. `signoff/pending` is empty from commit d9d46c1 on, and no clean
-run of that commit or a later one is recorded here yet.
+The top-18 clean run before it failed on one hold endpoint at the top's
+ports (-5.9 ps at FF, `scan_in[32]` into `u_gain1_st0.q[14]/SI`), whose
+path cells were RVT already. The top's ECO stage now adds hold buffers
+after detailed routing and no longer runs `repair_design`, which had no
+parasitics for the routed nets and buffered on wire load models (commit
+6cd4b63, runs/top-18.rst).
 
 ## Release 1.0
 
@@ -48,8 +44,8 @@ over the slew limit. `signoff run --release` on that build gives SIGNOFF
 PASS for the slice and SIGNOFF FAIL for the top, on its clocks and data slews
 (runs/top-15.rst).
 
-The later clean run top-18 leaves the top one hold endpoint short of sign-off
-(above); the hand-off has not been rebuilt from it.
+The hand-off has not been rebuilt from top-19, the clean run that signs
+off both levels, and `signoff run --release` has not been run on that build.
 
 ## RTL freeze
 
@@ -80,36 +76,38 @@ estimate.
 | Estimator read address to data | at most 8 cycles | 6 in every slice | `make latency-sim`, 4c64337 |
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
 | ISP clock, top placed | 0.943 ns | WNS +35.3 ps | top-12, 2139612 |
-| ISP clock, top routed and extracted | 0.943 ns | setup +25.2 ps at SS, hold -5.9 ps at FF on one endpoint (fails) | sign-off run of top-18, 09ae0ff |
+| ISP clock, top routed and extracted | 0.943 ns | setup +25.4 ps at SS, hold +4.8 ps at FF | sign-off run of top-19, d9d46c1 |
 | ISP clock, slice routed and extracted | 0.943 ns | setup +0.5 ps at SS, hold +3.2 ps at FF | sign-off runs of slice-22 (7e75412) and slice-23 (1290af0), identical layouts |
 | Slice insertion and register skew | 250 ps and 40 ps before derate | 171 ps from the pin and 36 ps | slice-21, 186973e |
 | Slice static IR drop | 1.0% | 0.23% with the SRAM power estimates | sign-off run of slice-21, 186973e (slice-22 is the same layout) |
 | Slice DRC and LVS | clean | both pass, no router markers | sign-off run of slice-23, 1290af0 |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
-| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make signoff`, top-18, 09ae0ff |
+| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make signoff`, top-19, d9d46c1 |
 | Slice utilization at floorplan | 53% | 53.0% | CI floorplan check, 8f21f66 |
-| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-18, 09ae0ff |
+| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-19, d9d46c1 |
 | Block outline | near 1.6:1 | 558.7 x 349.1 um (1.60:1), 195,061 um2 | top-15, 7e75412 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 30/30, 18/20; top 30/30, 19/20 | sign-off mutants, 7823d56 |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
-| Flat insertion delay, skew | 595 ps with derate, 100 ps | 433.8 ps, 84.1 ps | `make signoff`, top-18, 09ae0ff |
-| Setup and hold, both modes, flat | met | setup +0.5 ps inside a slice; hold -5.9 ps (func) and -5.6 ps (shift) at FF on `scan_in[32]` (fails) | `make signoff`, top-18, 09ae0ff |
-| Top static IR drop | 2.0% | 1.84% at the slices' 77.17 mW | sign-off run of top-18, 09ae0ff |
-| Top port skew, clock slew | 47.15 ps, 60 ps | 34.0 ps at SS, 54.0 ps at TT | sign-off run of top-18, 09ae0ff |
-| Top data slew | 320 ps | 314.3 ps at SS, no pin over | sign-off run of top-18, 09ae0ff |
+| Flat insertion delay, skew | 595 ps with derate, 100 ps | 433.8 ps, 84.1 ps | `make signoff`, top-19, d9d46c1 |
+| Setup and hold, both modes, flat | met | setup +0.5 ps at SS inside a slice; hold +2.8 ps at FF in both modes, a station into slice 1 | `make signoff`, top-19, d9d46c1 |
+| Top static IR drop | 2.0% | 1.84% at the slices' 77.17 mW | sign-off run of top-19, d9d46c1 |
+| Top port skew, clock slew | 47.15 ps, 60 ps | 33.9 ps at SS, 54.0 ps at TT | sign-off run of top-19, d9d46c1 |
+| Top data slew | 320 ps | 314.3 ps at SS, no pin over | sign-off run of top-19, d9d46c1 |
 | Die area at RTL freeze | slice at most 19,380 um2, top at most 196,100 um2 | 19,281 and 195,061 um2 | sign-off runs of slice-22 and top-15 |
 
 ## Open items
 
-- The top's hold on `scan_in[32]` into `u_gain1_st0.q[14]/SI`: -5.9 ps at
-  FF in sign-off and flat timing in top-18, closed by the ECO stage's hold
-  buffers on the same routed database (+4.8 ps in sign-off's slack check),
-  not yet in a clean run. In the ECO and finish stages, which load both
-  corners in one session, this path read -7.3 ps; a fast-corner-only
-  session of our own read +11.2 ps, because the port budget there took a
-  different reference register, which was not explained (runs/top-17.rst).
-- The clock tree closes in top-18 (port skew, clock slew and flat register
+- The least margins at sign-off are flat hold +2.8 ps at FF (a station into
+  slice 1) and setup +0.5 ps at SS inside a slice (top-19). The ECO and
+  finish stages load both corners in one session and read the top's port
+  hold differently from sign-off (-7.3 ps against -5.9 ps on `scan_in[32]`
+  in top-18); a fast-corner-only session of our own read +11.2 ps on that
+  path, because its port budget took a different reference register, which
+  was not explained (runs/top-17.rst).
+- The ECO stage's detailed route reruns the router's first pass over the
+  whole top: 1 h 10 min in top-19 for six hold buffers.
+- The clock tree closes in top-18 and top-19 (port skew, clock slew and flat register
   skew 84.1 ps pass), but it is still balanced on estimates plus fixed
   offsets by region, and global route and extraction read the regions'
   middles 38 to 91 ps apart (top-17); the clock nets are not routed first or
