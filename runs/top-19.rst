@@ -127,3 +127,17 @@ What it decided
 * The least margins left are flat hold +2.8 ps at FF, on a station into
   slice 1, and setup +0.5 ps at SS inside a slice, between two of its
   register files.
+
+Release runs
+------------
+
+``signoff run --release`` on top-19's build, in the same clone at d9d46c1
+after the run above: SIGNOFF PASS for ``awb_slice`` (28 passed) and for
+``awb_top`` (29 passed, its record item comparing the figures with the rows
+this run wrote). ``make handoff`` was not run on this build, so the
+hand-off folder was not written from it.
+
+A ``make handoff THREADS=4`` begun in this build started the slice's
+placement again, since each stage's stamp holds the thread count. It was
+stopped before it wrote a database, and the place stamp was written back
+with ``threads=8``; the release runs read the databases of the run above.

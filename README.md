@@ -45,7 +45,11 @@ PASS for the slice and SIGNOFF FAIL for the top, on its clocks and data slews
 (runs/top-15.rst).
 
 The hand-off has not been rebuilt from top-19, the clean run that signs
-off both levels, and `signoff run --release` has not been run on that build.
+off both levels. `signoff run --release` on top-19's build gives SIGNOFF
+PASS for both levels (runs/top-19.rst); `make handoff` at commit d9d46c1 or
+later would write the hand-off from such a build. Give it the same
+`THREADS` as the build, since each stage's stamp holds the thread count and
+a different one runs the flow again.
 
 ## RTL freeze
 
