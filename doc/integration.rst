@@ -61,8 +61,8 @@ signed off with.
 
 Release 1.1 is written to ``build/handoff/release-1.1`` with its own
 manifest. Its slice views are release 1.0's, and its top is release 1.0's
-final top with the ECO of run eco-1 (runs/eco-1.rst). What changes for
-integration:
+final top with the ECO of run eco-2 (runs/eco-2.rst), which ``signoff``
+signs off as ``awb_top_eco``. What changes for integration:
 
 * An AHB-Lite transfer to a word that the register map does not list
   (``0x01C``, ``0x060`` to ``0x3FC``, ``0x800`` to ``0xFFC``) gets the
@@ -73,8 +73,10 @@ integration:
 * The top's outline, pins, clock tree and every placed cell of release 1.0
   are kept. The ECO adds 18 cells in the east region and routes the nets
   that they touch again, so the top's GDS, netlist, SPEF and Liberty differ
-  from release 1.0's. Its LEF abstract came out identical to release 1.0's
-  in the first ECO run.
+  from release 1.0's. Its LEF abstract is identical to release 1.0's, and
+  sign-off reads the same worst slack, port skew and clock arrivals in
+  eco-2 as in top-19. The port budget tables and the bus plan were not
+  run again for release 1.1, which holds none.
 
 Every timing figure that involves an SRAM rests on its typical-only view,
 derated by 10% at both levels, and is an estimate.

@@ -291,6 +291,12 @@ both. The patched benches pass on the patched RTL, with seeds 2 to 11 for
 ``unlisted``, ``ahb`` and ``resets``. The change's tests found no fault in
 the patched RTL.
 
+In eco-2's sign-off of ``awb_top_eco`` (runs/eco-2.rst) the patched benches
+passed on the patched RTL (bench, 12 of 12 items) and on the ECO's routed
+netlist (gatesim, 16 of 16), coverage and mutants passed on the patched RTL
+(lines 99.7%, branches 99.6%, mutants 30 of 30, control 19 of 20), and the
+ECO's netlist was equivalent to the patched RTL's synthesis.
+
 Running
 -------
 
@@ -394,3 +400,15 @@ test is written for them. Mutant numbers are those of the runs above.
   units, and no cell follows that cell into the units until a ``cam_sof``
   has cleared the wait. The issue stage is therefore empty whenever the flag
   is read.
+* In the sign-off runs of release 1.0 and release 1.1 on top-19's build
+  (commit 3d8e519 and later) the top's one surviving control mutant is 110,
+  ``write_pending & write_blocked`` stuck at 1 in slice 5's gradient unit,
+  which keeps the line buffer's write pending in every cycle. The pending
+  write then repeats the last pair at its own word whenever no read takes
+  that bank. Reads keep priority as before, and a write that a read
+  blocked still goes in the next free cycle, so every word that a line
+  reads still holds the line above. Between reset and the first pair, the
+  repeated write puts the unreset pair register into one word. A line uses
+  only words that the line before it in the frame wrote, so that word is
+  written again before its data is used. No port changes, only the line
+  buffers' power.

@@ -177,20 +177,13 @@ takes the scan enable net of that pin with the touched nets from the
 start, so the nets routed again are 51; the goal moved to 51 before the
 next run.
 
-A full route with that change started at once. After 1 h 40 min it was in
-its first repair iteration with 85 violations, and its result is not
-recorded here. Its sign-off, the release run and release 1.1's hand-off
-follow it.
+A full route with that change started at once and was stopped after
+1 h 40 min, in its first repair iteration with 85
+violations. The next one, eco-2, routed clean in 1 h 14 min and signed off
+(runs/eco-2.rst).
 
 Not done
 --------
 
-* Release 1.1 is not signed off: the full-route run's sign-off, ``signoff
-  run --release`` and ``make handoff`` of release 1.1 have not run.
-* One clean ``make signoff`` of both releases from a fresh checkout has not
-  run. Its new order (each level's checks beside the next level's build)
-  has run only in part: ``make signoff-eco-checks signoff-summary`` on the
-  first ECO run gave the six own checks PASS and the sign-off run FAIL, as
-  above.
 * The change's tests found no fault in the patched RTL, so the design
   review table has no new row.

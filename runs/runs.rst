@@ -757,6 +757,18 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 6 corner-spacing violations in sign-off
      - :doc:`eco-1`
+   * - eco-2
+     - release 1.1 (``eco/rtl.patch``) on top-19's final top, detailed route of the whole top
+     - ECO
+     - 32,655
+     - 5,074
+     - 82.5
+     - 25.4
+     - 0.0
+     - 4.8 in sign-off (3.5 at the finish stage)
+     - 0
+     - 0 router violations, sign-off DRC and routing pass
+     - :doc:`eco-2`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

@@ -28,3 +28,18 @@ awb_top,setup_slack_ns,0.025369
 awb_top,synth_cells,23321
 awb_top,timed_endpoints,23386
 awb_top,wire_length_um,579031
+awb_top_eco,bench_cells_per_cycle,1
+awb_top_eco,bench_gain_latency_cycles,16782
+awb_top_eco,cell_area_um2,4658.4
+awb_top_eco,core_area_um2,193105
+awb_top_eco,die_area_um2,195061
+awb_top_eco,excepted_endpoints,839
+awb_top_eco,exceptions,13
+awb_top_eco,hold_slack_ns,0.004766
+awb_top_eco,max_delays_ns,27.136
+awb_top_eco,period_ns,0.943
+awb_top_eco,power_mw,629.27
+awb_top_eco,setup_slack_ns,0.025369
+awb_top_eco,synth_cells,23428
+awb_top_eco,timed_endpoints,23386
+awb_top_eco,wire_length_um,579211

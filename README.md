@@ -11,22 +11,21 @@ with its register file, and the pipeline stations of the long buses.
 
 <img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-19, on slice-24): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
-**Status: release 1.0 signed off at commit d9d46c1; release 1.1 not yet
-signed off.** The clean run top-19 is `make
-signoff SIGNOFF_RECORD=--record` at that commit, in a fresh clone with an
-empty build folder, run once from RTL to GDS without a stop
+**Status: release 1.0 signed off at commit d9d46c1 (run top-19), and release
+1.1 signed off at commit c46f475 on that build (run eco-2).** The clean run
+top-19 is `make signoff SIGNOFF_RECORD=--record` at d9d46c1, in a fresh
+clone with an empty build folder, run once from RTL to GDS without a stop
 (runs/top-19.rst). It gave SIGNOFF PASS for `awb_slice` (slice-24,
 identical to slice-23) and for `awb_top`, and every project check passed
 (`PROJECT SIGNOFF PASS: 12 checks`), with `signoff/pending` empty. The
 top's setup is +25.4 ps at SS and its hold +4.8 ps at FF; flat timing reads
 setup +0.5 ps and hold +2.8 ps, flat register skew 84.1 ps against 100.
-Later commits add the hand-off manifest, release 1.1's ECO and its checks to
-`make signoff` and `make handoff`, and split the top's sign-off
-configuration into `signoff/awb_top.toml` and `signoff/awb_top_common.toml`
-for the ECO's to share. No file that a stage of release 1.0 reads has
-changed, so `make` rebuilds release 1.0 as top-19 built it. Since that clean
-run, `make signoff` also builds and checks the ECO, and has not been run
-whole from a clean checkout.
+Release 1.1's ECO ran on top-19's final top with `make eco-builds` and gave
+SIGNOFF PASS for `awb_top_eco`, the release run included, and every project
+check on the ECO's top, with the same figures (runs/eco-2.rst). No file
+that a stage of release 1.0 reads has changed since d9d46c1, so `make`
+rebuilds release 1.0 as top-19 built it. `make signoff` of both releases
+in one run from a clean checkout has not yet run to its end.
 
 The top-18 clean run before it failed on one hold endpoint at the top's
 ports (-5.9 ps at FF, `scan_in[32]` into `u_gain1_st0.q[14]/SI`), whose
@@ -68,23 +67,22 @@ register and port names, in the fill of the east region. The block has no
 spare cells, so the ECO changes the base layers where it adds cells. No
 other cell moves, and the nets that the cells touch are routed again.
 
-**Release 1.1 is not signed off yet.** Its first run on release 1.0's
-build (eco-1, runs/eco-1.rst) routed the touched nets alone in a cut-down
-copy of the top, in 131 s, and passed equivalence with the patched RTL,
-the benches with the new `top:unlisted` run, coverage and mutants, the
-frozen checks, slack, clocks, electrical, IR drop and LVS (27 checks), and
-every project check on the ECO's top: flat setup +0.5 ps and hold +2.8 ps,
-as in release 1.0, and the new decode with +814.1 ps of setup at SS. It
-failed sign-off's DRC and routing on 6 corner-spacing violations between
-new and held wires, which the cut-down route did not see. The ECO now
-routes with a detailed route of the whole top, as the flow's own ECO stage
-does. The first such run stopped after 1 h 35 min on a pin without an
-access point (DRT-1231) on a net that the edit had not touched, which the
-edit now handles as the ECO stage does; the next full run had not ended
-when this was written. Its sign-off, `signoff run --release` and release
-1.1's hand-off are still to come, and so is one clean `make signoff` of
-both releases. `make signoff` builds and checks the ECO after release 1.0,
-and `make handoff` writes release 1.1 beside release 1.0.
+Release 1.1 is signed off. Run eco-2 (runs/eco-2.rst) removed the
+touched nets' wires in release 1.0's final top and ran a detailed route of
+the whole top, which kept every other net's wires and ended with no
+violation in 1 h 14 min. `signoff run signoff/awb_top_eco.toml` gave
+SIGNOFF PASS, with the [frozen] table held (ports, pins, pin order,
+outline, clock tree, placement) and the ECO's goals met (18 cells added, 0
+removed, 0 moved, 51 nets routed again); so did `--release`. Every project
+check on the ECO's top passed (`PROJECT SIGNOFF PASS: 7 checks`). The new
+decode has +833.4 ps of setup at SS and +34.9 ps of hold at FF (the
+finish stage's report), and the
+top's and the flat figures are release 1.0's. `make handoff-eco-copy
+THREADS=8 RELEASE_RUN=eco-2` wrote release 1.1 at c46f475, and its
+manifest check passes. The first ECO run (eco-1, runs/eco-1.rst) had
+routed the touched nets alone in a cut-down copy of the top and failed
+sign-off's DRC on six corner spacings against held wires, which that copy
+did not see.
 
 ## RTL freeze
 
@@ -133,6 +131,7 @@ estimate.
 | Top static IR drop | 2.0% | 1.84% at the slices' 77.17 mW | sign-off and release runs of top-19, d9d46c1 and 3d8e519 |
 | Top port skew, clock slew | 47.15 ps, 60 ps | 33.9 ps at SS, 54.0 ps at TT | sign-off and release runs of top-19, d9d46c1 and 3d8e519 |
 | Top data slew | 320 ps | 314.3 ps at SS, no pin over | sign-off run of top-19, d9d46c1 |
+| Release 1.1 ECO: cells added, removed, moved; nets routed again | at most 18, 0, 0, 51 (the ECO's own goals) | 18, 0, 0, 51; [frozen] held | sign-off and release runs of eco-2, c46f475 |
 | Die area at RTL freeze | slice at most 19,380 um2, top at most 196,100 um2 | 19,281 and 195,061 um2 | sign-off runs of slice-22 and top-15 |
 
 ## Open items
@@ -144,11 +143,16 @@ estimate.
   in top-18); a fast-corner-only session of our own read +11.2 ps on that
   path, because its port budget took a different reference register, which
   was not explained (runs/top-17.rst).
-- The ECO stage's detailed route reruns the router's first pass over the
-  whole top: 1 h 10 min in top-19 for six hold buffers, and over 1 h 30 min
-  for release 1.1's 18 cells. Routing the touched nets alone in a cut-down
-  copy took 131 s but broke the corner spacing of M2 and M3 against held
-  wires (runs/eco-1.rst).
+- An ECO's detailed route reruns the router's first pass over the whole
+  top: 1 h 10 min in top-19 for six hold buffers, and 1 h 14 min for
+  release 1.1's 18 cells (eco-2), whose edit keeps the top's 1.1 million tap and
+  fill cells in place. Routing the touched nets alone in a cut-down copy
+  took 131 s but broke the corner spacing of M2 and M3 against held wires
+  (runs/eco-1.rst).
+- `make signoff` of both releases from a clean checkout takes about 9 h
+  (slice 1 h, top 5 h, ECO 1.5 h, the last checks 1 h) and has not yet run
+  to its end in one go. Release 1.0's clean run (top-19) predates the ECO,
+  and release 1.1 was signed off on top-19's build.
 - The clock tree closes in top-18 and top-19 (port skew, clock slew and flat register
   skew 84.1 ps pass), but it is still balanced on estimates plus fixed
   offsets by region, and global route and extraction read the regions'
