@@ -160,6 +160,41 @@ Not done
 --------
 
 * One clean ``make signoff`` of both releases from a fresh checkout has not
-  run to its end. The one started with this run was stopped in the top's
-  detailed route when memory ran out beside eco-2's two sign-off runs, and
-  was started again from its stamps (runs/runs.rst).
+  run to its end. One was started at c46f475 beside eco-2, in a fresh
+  clone with an empty build folder and 8 threads. Its slice came out equal
+  to top-19's slice (DEF, netlist, LEF and Liberty byte for byte), and
+  ``signoff`` on ``awb_slice`` and the slice's own checks passed. The
+  top's detailed route was killed when memory ran out beside eco-2's two
+  sign-off runs (``Command terminated by signal 9`` after 767 s), and make
+  was started again from its stamps. The top then came out equal to
+  top-19's: the same DEF and netlist, and the same SPEF and GDS apart from
+  their dates. The run was stopped again during the ECO's detailed route
+  and the top's checks.
+
+.. list-table:: Stage times of that run, 8 threads (s)
+   :header-rows: 1
+
+   * - Level
+     - place
+     - tree
+     - global route
+     - detailed route
+     - ECO stage
+     - total
+   * - ``awb_slice``
+     - 319
+     - 96
+     - 274
+     - 2,013
+     - 51
+     - 2,875
+   * - ``awb_top``
+     - 410
+     - 211
+     - 2,130
+     - 4,822
+     - 3,956
+     - 11,650
+
+With the ECO's 1 h 17 min and its checks' 53 min after the top, the whole
+run takes about 6 h 15 min when nothing else runs.

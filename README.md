@@ -149,10 +149,14 @@ estimate.
   fill cells in place. Routing the touched nets alone in a cut-down copy
   took 131 s but broke the corner spacing of M2 and M3 against held wires
   (runs/eco-1.rst).
-- `make signoff` of both releases from a clean checkout takes about 9 h
-  (slice 1 h, top 5 h, ECO 1.5 h, the last checks 1 h) and has not yet run
-  to its end in one go. Release 1.0's clean run (top-19) predates the ECO,
-  and release 1.1 was signed off on top-19's build.
+- `make signoff` of both releases from a clean checkout has not yet run to
+  its end. Release 1.0's clean run (top-19) predates the ECO, and release
+  1.1 was signed off on top-19's build. A clean run of commit c46f475 at 8
+  threads rebuilt the slice (48 min) and the top (3 h 14 min) identical to
+  top-19's: the same DEF and netlist byte for byte, and the same SPEF and
+  GDS apart from their dates. It was stopped twice before the ECO's checks
+  (runs/eco-2.rst). Its stage times put the whole run at about 6 h 15 min
+  with nothing else running.
 - The clock tree closes in top-18 and top-19 (port skew, clock slew and flat register
   skew 84.1 ps pass), but it is still balanced on estimates plus fixed
   offsets by region, and global route and extraction read the regions'
