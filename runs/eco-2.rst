@@ -168,8 +168,10 @@ Not done
   sign-off runs (``Command terminated by signal 9`` after 767 s), and make
   was started again from its stamps. The top then came out equal to
   top-19's: the same DEF and netlist, and the same SPEF and GDS apart from
-  their dates. The run was stopped again during the ECO's detailed route
-  and the top's checks.
+  their dates. ``signoff`` then passed on ``awb_top`` (28 passed) and every
+  project check of both levels passed, 12 in all, with the recorded
+  figures equal to top-19's in ``runs/signoff.csv``. The run was stopped
+  again in the ECO's detailed route, before the ECO's checks.
 
 .. list-table:: Stage times of that run, 8 threads (s)
    :header-rows: 1

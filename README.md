@@ -154,8 +154,9 @@ estimate.
   1.1 was signed off on top-19's build. A clean run of commit c46f475 at 8
   threads rebuilt the slice (48 min) and the top (3 h 14 min) identical to
   top-19's: the same DEF and netlist byte for byte, and the same SPEF and
-  GDS apart from their dates. It was stopped twice before the ECO's checks
-  (runs/eco-2.rst). Its stage times put the whole run at about 6 h 15 min
+  GDS apart from their dates. It gave SIGNOFF PASS for `awb_slice` and
+  `awb_top` and passed every project check of both levels, and was
+  stopped twice, the second time before the ECO's checks (runs/eco-2.rst). Its stage times put the whole run at about 6 h 15 min
   with nothing else running.
 - The clock tree closes in top-18 and top-19 (port skew, clock slew and flat register
   skew 84.1 ps pass), but it is still balanced on estimates plus fixed
