@@ -23,6 +23,12 @@ between the two commits, and ``make handoff`` wrote only views. The slice's
 LEF and Liberty in the hand-off are the files that the top was built and
 signed off with.
 
+The clean run top-20 rebuilt both releases at commit c46f475 from an empty
+build folder, signed both off and wrote them again (runs/top-20.rst). Its
+folders hold the same files with the same content, apart from the dates in
+the GDS and SPEF files and the order of two derate lines in release 1.1's
+slice SDC files.
+
 .. list-table::
    :header-rows: 1
 

@@ -171,7 +171,9 @@ Not done
   their dates. ``signoff`` then passed on ``awb_top`` (28 passed) and every
   project check of both levels passed, 12 in all, with the recorded
   figures equal to top-19's in ``runs/signoff.csv``. The run was stopped
-  again in the ECO's detailed route, before the ECO's checks.
+  again in the ECO's detailed route, before the ECO's checks. It was then
+  resumed from its stamps and ran to its end as run top-20
+  (runs/top-20.rst).
 
 .. list-table:: Stage times of that run, 8 threads (s)
    :header-rows: 1

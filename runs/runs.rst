@@ -769,6 +769,42 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations, sign-off DRC and routing pass
      - :doc:`eco-2`
+   * - top-20
+     - c46f475, clean run of both releases, resumed twice from its stamps
+     - global route
+     - 32,631
+     - 5,072
+     - 82.5
+     - -61.0
+     - -3,542.6
+     - 5.0
+     - 0
+     - not run
+     - :doc:`top-20`
+   * - top-20
+     - as above
+     - detailed route and ECO
+     - 32,637
+     - 5,072
+     - 82.5
+     - 25.4
+     - 0.0
+     - 4.8 in sign-off (3.5 at the finish stage)
+     - 0
+     - 0 router violations
+     - :doc:`top-20`
+   * - top-20
+     - as above, release 1.1's ECO
+     - ECO
+     - 32,655
+     - 5,074
+     - 82.5
+     - 25.4
+     - 0.0
+     - 4.8 in sign-off (3.5 at the finish stage)
+     - 0
+     - 0 router violations, sign-off DRC and routing pass
+     - :doc:`top-20`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

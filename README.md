@@ -11,21 +11,24 @@ with its register file, and the pipeline stations of the long buses.
 
 <img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-19, on slice-24): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
-**Status: release 1.0 signed off at commit d9d46c1 (run top-19), and release
-1.1 signed off at commit c46f475 on that build (run eco-2).** The clean run
-top-19 is `make signoff SIGNOFF_RECORD=--record` at d9d46c1, in a fresh
-clone with an empty build folder, run once from RTL to GDS without a stop
-(runs/top-19.rst). It gave SIGNOFF PASS for `awb_slice` (slice-24,
-identical to slice-23) and for `awb_top`, and every project check passed
-(`PROJECT SIGNOFF PASS: 12 checks`), with `signoff/pending` empty. The
-top's setup is +25.4 ps at SS and its hold +4.8 ps at FF; flat timing reads
-setup +0.5 ps and hold +2.8 ps, flat register skew 84.1 ps against 100.
-Release 1.1's ECO ran on top-19's final top with `make eco-builds` and gave
-SIGNOFF PASS for `awb_top_eco`, the release run included, and every project
-check on the ECO's top, with the same figures (runs/eco-2.rst). No file
-that a stage of release 1.0 reads has changed since d9d46c1, so `make`
-rebuilds release 1.0 as top-19 built it. `make signoff` of both releases
-in one run from a clean checkout has not yet run to its end.
+**Status: releases 1.0 and 1.1 signed off by one clean run, top-20, at
+commit c46f475.** top-20 is `make signoff SIGNOFF_RECORD=--record THREADS=8`
+at c46f475, in a fresh clone with an empty build folder (runs/top-20.rst).
+It rebuilt the slice, the top and release 1.1's ECO from RTL to GDS and gave
+SIGNOFF PASS for `awb_slice`, `awb_top` and `awb_top_eco`, and every
+project check of both tops passed (`PROJECT SIGNOFF PASS: 19 checks`), with
+`signoff/pending` empty. It was stopped twice and resumed from its stamps,
+which redo a stage only when the content of an input changed, and no
+finished stage ran again. Each level came out as the runs that first signed
+it off built it: the slice and the top as top-19 (runs/top-19.rst), the
+ECO's top as eco-2 (runs/eco-2.rst), with the same DEF and netlists and
+with GDS and SPEF that differ only in their dates. The top's setup is +25.4
+ps at SS and its hold +4.8 ps at FF; flat timing reads setup +0.5 ps and
+hold +2.8 ps, flat register skew 84.1 ps against 100.
+
+`make signoff` at commit c46f475 rebuilds and signs off releases 1.0 and
+1.1. Later commits may change the flow, so a release is rebuilt from a
+checkout of that commit.
 
 The top-18 clean run before it failed on one hold endpoint at the top's
 ports (-5.9 ps at FF, `scan_in[32]` into `u_gain1_st0.q[14]/SI`), whose
@@ -67,7 +70,8 @@ register and port names, in the fill of the east region. The block has no
 spare cells, so the ECO changes the base layers where it adds cells. No
 other cell moves, and the nets that the cells touch are routed again.
 
-Release 1.1 is signed off. Run eco-2 (runs/eco-2.rst) removed the
+Release 1.1 is signed off, first on top-19's build and then in the clean
+run top-20. Run eco-2 (runs/eco-2.rst) removed the
 touched nets' wires in release 1.0's final top and ran a detailed route of
 the whole top, which kept every other net's wires and ended with no
 violation in 1 h 14 min. `signoff run signoff/awb_top_eco.toml` gave
@@ -83,6 +87,14 @@ manifest check passes. The first ECO run (eco-1, runs/eco-1.rst) had
 routed the touched nets alone in a cut-down copy of the top and failed
 sign-off's DRC on six corner spacings against held wires, which that copy
 did not see.
+
+The clean run top-20 wrote both releases again from its own build with
+`make handoff THREADS=8 RELEASE_RUN=top-20` at c46f475, running no stage of
+the flow. The two folders list the same files as release 1.0's (top-19) and
+eco-2's. Their LEF, Liberty, netlists, port budget tables and bus plan are
+equal by SHA-256, the GDS and SPEF files differ only in their dates, and
+release 1.1's six slice SDC files hold eco-2's lines with two derate lines
+in the other order (runs/top-20.rst).
 
 ## RTL freeze
 
@@ -113,25 +125,25 @@ estimate.
 | Estimator read address to data | at most 8 cycles | 6 in every slice | `make latency-sim`, 4c64337 |
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
 | ISP clock, top placed | 0.943 ns | WNS +35.3 ps | top-12, 2139612 |
-| ISP clock, top routed and extracted | 0.943 ns | setup +25.4 ps at SS, hold +4.8 ps at FF | sign-off run of top-19, d9d46c1 |
+| ISP clock, top routed and extracted | 0.943 ns | setup +25.4 ps at SS, hold +4.8 ps at FF | sign-off runs of top-19 and top-20, d9d46c1 and c46f475 |
 | ISP clock, slice routed and extracted | 0.943 ns | setup +0.5 ps at SS, hold +3.2 ps at FF | release sign-off run of slice-24 (top-19's build), 3d8e519 |
 | Slice insertion and register skew | 250 ps and 40 ps before derate | 171 ps from the pin and 36 ps | slice-24's finish stage (top-19), d9d46c1 |
 | Slice static IR drop | 1.0% | 0.22% with the SRAM power estimates | release sign-off run of slice-24, 3d8e519 |
 | Slice DRC and LVS | clean | both pass, no router markers | release sign-off run of slice-24, 3d8e519 |
 | Slice cells (first synthesis) | about 24,000 | 26,461 | runs/locus_edges.rst, e82cf9a |
 | Top cells (first synthesis, own logic) | about 17,000 | 23,474 | runs/locus_edges.rst, e82cf9a |
-| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make signoff`, top-19, d9d46c1 |
+| SLVT share | at most 35% per level | 7.8% slice, 1.6% top, routed | `make signoff`, top-19 (d9d46c1) and top-20 (c46f475) |
 | Slice utilization at floorplan | 53% | 53.0% | CI floorplan check, 8f21f66 |
-| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-19, d9d46c1 |
+| Channels between slices | at most 12 um | 11.976 um | `make signoff`, top-19 (d9d46c1) and top-20 (c46f475) |
 | Block outline | near 1.6:1 | 558.7 x 349.1 um (1.60:1), 195,061 um2 | top-15, 7e75412 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 30/30, 18/20; top 30/30, 19/20 | release sign-off runs on top-19's build, 3d8e519 |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.7% | sign-off coverage, 7823d56 |
-| Flat insertion delay, skew | 595 ps with derate, 100 ps | 433.8 ps, 84.1 ps | `make signoff`, top-19, d9d46c1 |
-| Setup and hold, both modes, flat | met | setup +0.5 ps at SS inside a slice; hold +2.8 ps at FF in both modes, a station into slice 1 | `make signoff`, top-19, d9d46c1 |
+| Flat insertion delay, skew | 595 ps with derate, 100 ps | 433.8 ps, 84.1 ps | `make signoff`, top-19 (d9d46c1) and top-20 (c46f475) |
+| Setup and hold, both modes, flat | met | setup +0.5 ps at SS inside a slice; hold +2.8 ps at FF in both modes, a station into slice 1 | `make signoff`, top-19 (d9d46c1) and top-20 (c46f475) |
 | Top static IR drop | 2.0% | 1.84% at the slices' 77.17 mW | sign-off and release runs of top-19, d9d46c1 and 3d8e519 |
 | Top port skew, clock slew | 47.15 ps, 60 ps | 33.9 ps at SS, 54.0 ps at TT | sign-off and release runs of top-19, d9d46c1 and 3d8e519 |
 | Top data slew | 320 ps | 314.3 ps at SS, no pin over | sign-off run of top-19, d9d46c1 |
-| Release 1.1 ECO: cells added, removed, moved; nets routed again | at most 18, 0, 0, 51 (the ECO's own goals) | 18, 0, 0, 51; [frozen] held | sign-off and release runs of eco-2, c46f475 |
+| Release 1.1 ECO: cells added, removed, moved; nets routed again | at most 18, 0, 0, 51 (the ECO's own goals) | 18, 0, 0, 51; [frozen] held | sign-off and release runs of eco-2 and top-20, c46f475 |
 | Die area at RTL freeze | slice at most 19,380 um2, top at most 196,100 um2 | 19,281 and 195,061 um2 | sign-off runs of slice-22 and top-15 |
 
 ## Open items
@@ -145,19 +157,10 @@ estimate.
   was not explained (runs/top-17.rst).
 - An ECO's detailed route reruns the router's first pass over the whole
   top: 1 h 10 min in top-19 for six hold buffers, and 1 h 14 min for
-  release 1.1's 18 cells (eco-2), whose edit keeps the top's 1.1 million tap and
+  release 1.1's 18 cells (eco-2, 1 h 15 min in top-20), whose edit keeps the top's 1.1 million tap and
   fill cells in place. Routing the touched nets alone in a cut-down copy
   took 131 s but broke the corner spacing of M2 and M3 against held wires
   (runs/eco-1.rst).
-- `make signoff` of both releases from a clean checkout has not yet run to
-  its end. Release 1.0's clean run (top-19) predates the ECO, and release
-  1.1 was signed off on top-19's build. A clean run of commit c46f475 at 8
-  threads rebuilt the slice (48 min) and the top (3 h 14 min) identical to
-  top-19's: the same DEF and netlist byte for byte, and the same SPEF and
-  GDS apart from their dates. It gave SIGNOFF PASS for `awb_slice` and
-  `awb_top` and passed every project check of both levels, and was
-  stopped twice, the second time before the ECO's checks (runs/eco-2.rst). Its stage times put the whole run at about 6 h 15 min
-  with nothing else running.
 - The clock tree closes in top-18 and top-19 (port skew, clock slew and flat register
   skew 84.1 ps pass), but it is still balanced on estimates plus fixed
   offsets by region, and global route and extraction read the regions'
@@ -187,7 +190,7 @@ estimate.
 | `make slice-place`, `make top-place` | each level through placement |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | the project's own scan shift, four-state reset and latency simulations |
 | `make flat`, `make slvt-share`, `make top-channels`, `make bump-sources` | the project's own checks on the routed levels: flat timing, insertion and skew, SLVT share, channel width and the top's feed points |
-| `make signoff` | rebuilds both levels and release 1.1's ECO to GDS, runs `signoff` on `awb_slice`, `awb_top` and `awb_top_eco` and every project check on both tops, and fails unless all pass |
+| `make signoff` | rebuilds both levels and release 1.1's ECO to GDS, runs `signoff` on `awb_slice`, `awb_top` and `awb_top_eco` and every project check on both tops, and fails unless all pass (about 6 h at 8 threads in top-20) |
 | `make handoff` | builds both levels and the ECO and writes each release's GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner (release 1.0 also the port budget tables and the bus plan) with a manifest to `build/handoff/release-1.0` and `build/handoff/release-1.1`; `make handoff-check` checks both against their manifests |
 | `make eco-src`, `make eco-unit`, `make eco-edit`, `make eco-finish` | release 1.1: the patched RTL and benches, the AHB slave's unit bench on them, the ECO on release 1.0's final top and its extraction and reports |
 | `make bus-plan`, `make port-budgets`, `make clock-groups` | the as-built bus plan, the flat slack at every port group in every position, and the flat clock arrivals by group |
