@@ -163,6 +163,13 @@ def run_tcl(design, command):
 # for a fresh session, since the router crashed at its end (double free) on a
 # database edited so in place. The tech and libraries go out as a database
 # without a chip.
+#
+# The held shapes take the shape type COREWIRE. The router reads a special
+# wire of type NONE as a path whose ends stick out by half its width, so it
+# held every wire longer than drawn and routed into the corner spacing of
+# its real end (run record eco-stage-2). Other types keep flush ends.
+HELD_SHAPE = "COREWIRE"
+
 def stage_prepare(input_path, nets_path, work, margin_um):
     tech = openroad.Tech()
     design = openroad.Design(tech)
@@ -233,9 +240,9 @@ def stage_prepare(input_path, nets_path, work, margin_um):
         for shape in shapes:
             if shape[0] == "rect":
                 rect = shape[2]
-                odb.dbSBox.create(swire, shape[1], rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), "NONE")
+                odb.dbSBox.create(swire, shape[1], rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), HELD_SHAPE)
             else:
-                odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
+                odb.dbSBox.create(swire, shape[1], shape[2], shape[3], HELD_SHAPE)
         held_shapes += len(shapes)
     log(f"held nets drawn as {held_shapes} special shapes")
 
@@ -431,10 +438,10 @@ def stage_splice(input_path, nets_path, work, output_path):
 
 # CHECK
 # The router's own checker over the windows of the touched nets, on a full
-# database, and the antenna check of the touched nets. In the cut-down copy
-# the held wires are special, and the router does not hold new wires to the
-# corner spacing of M2 and M3 against them (run record eco-1). On the full
-# database its checker does. Overlapping windows are checked as one box.
+# database, and the antenna check of the touched nets. The cut-down copy
+# holds only the shapes near the windows, and as special wires, so the
+# router's clean result there is not taken as proof. Overlapping windows are
+# checked as one box.
 def check_boxes(windows):
     boxes = [list(window) for window in windows]
     merged = True
@@ -542,11 +549,10 @@ def touched_route(build, nets, work, margin, end_iter, edited, spliced):
 
 
 # DRIVER
-# With --touched the listed nets are routed alone first. In the cut-down copy
-# the router keeps no corner spacing to the held wires, so the try counts
-# only when its checker finds no new violation on the full top, and the whole
-# top is routed otherwise. Routing the held nets that a violation names did
-# not converge (run record eco-stage-1), so no round does that by default.
+# With --touched the listed nets are routed alone first. The try counts only
+# when the checker finds no new violation on the full top, and the whole top
+# is routed otherwise. Routing the held nets that a violation names did not
+# converge (run record eco-stage-1), so no round does that by default.
 def main():
     parser = argparse.ArgumentParser(
         description="Detailed route of the top's ECO on the edited top, then fill and the final database.")
@@ -556,6 +562,8 @@ def main():
     parser.add_argument("--end-iter", type=int, default=10, help="iterations of the cut-down route at most")
     parser.add_argument("--releases", type=int, default=0,
                         help="rounds that route again the held nets named by a violation")
+    parser.add_argument("--no-whole-top", action="store_true",
+                        help="fail where the whole top would be routed, for a machine without the room for it")
     args = parser.parse_args()
 
     build = os.environ["BUILD_DIR"]
@@ -597,6 +605,8 @@ def main():
         step = ["-exit", "-no_init", "-log", f"{build}/eco_fill.log", "flow/top/eco.tcl"]
         environment.update(ECO_STEP="fill", ECO_DB=spliced)
     else:
+        if args.no_whole_top:
+            fail("the touched nets did not route clean, and --no-whole-top forbids the route of the whole top")
         record["method"] = "whole top"
         log("routing the whole top")
         step = ["-exit", "-no_init", "-log", f"{build}/eco_route.log", "flow/top/eco.tcl"]
