@@ -156,27 +156,35 @@ proc swap_for_hold {margin setup_margin map} {
     return $swaps
 }
 
-# The driver of every net with a pin over the slew limit at SS takes its
-# twin, when its output's hold slack at FF stays over the hold margin. The
-# violating pins are read from the timer's own report.
-proc swap_for_slew {hold_margin map} {
+# The pins over the slew limit at SS, read from the timer's own report.
+proc slew_pins {} {
     global build
+    set count [sta::max_slew_violation_count]
+    if {!$count} {
+        return {}
+    }
+    report_check_types -max_slew -violators -scene ss > $build/eco_slew.rpt
+    set handle [open $build/eco_slew.rpt]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $handle
+    if {![llength $pins]} {
+        error "eco: $count slew violations, but none read from $build/eco_slew.rpt"
+    }
+    return $pins
+}
+
+# The driver of every net with a pin over the slew limit at SS takes its
+# twin, when its output's hold slack at FF stays over the hold margin.
+proc swap_for_slew {hold_margin map} {
     set swaps 0
     for {set round 0} {$round < 4} {incr round} {
-        set count [sta::max_slew_violation_count]
-        if {!$count} break
-        report_check_types -max_slew -violators -scene ss > $build/eco_slew.rpt
-        set handle [open $build/eco_slew.rpt]
-        set pins {}
-        foreach line [split [read $handle] \n] {
-            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-                lappend pins $name
-            }
-        }
-        close $handle
-        if {![llength $pins]} {
-            error "eco: $count slew violations, but none read from $build/eco_slew.rpt"
-        }
+        set pins [slew_pins]
+        if {![llength $pins]} break
         set drivers {}
         foreach name $pins {
             set pin [get_pins $name]

@@ -6,8 +6,9 @@ set build $::env(BUILD_DIR)
 # takes the next faster threshold flavour and hold the next slower one, which
 # needs no placement or routing. With ECO_BUFFERS=1, hold paths whose cells
 # are RVT already get buffers as well, which are legalized into the gaps of
-# the filler cells. Their nets are routed by flow/top/eco_route.py, which
-# runs the route and fill steps below.
+# the filler cells, and nets still over the slew limit lose their wires to
+# be routed again higher up. These nets are routed by flow/top/eco_route.py,
+# which runs the route and fill steps below.
 
 if {$::env(ECO_STEP) eq "extract"} {
     eco_extract {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
@@ -56,7 +57,7 @@ if {$::env(ECO_STEP) eq "fill"} {
 foreach corner {ss ff} {
     read_liberty -corner $corner $::env(SLICE_VIEWS)/awb_slice_$corner.lib
 }
-file delete $build/eco_nets.txt $build/eco_edited.odb
+file delete $build/eco_nets.txt $build/eco_raised_nets.txt $build/eco_edited.odb
 eco_load
 set block [ord::get_db_block]
 set before [eco_figures before]
@@ -110,6 +111,24 @@ source $::env(FLOW_DIR)/top/edits.tcl
 dict set counts "hold buffers" [insert_hold_buffers $hold_margin $slice_hold_margin $setup_margin]
 set after [eco_figures after]
 
+# RAISED NETS
+# A pin that the swaps leave over the slew limit ends a long wire, and in
+# top-21 both such wires crossed a slice on 116 um of M2 along the die edge,
+# where no repeater can stand. Their nets are routed again on M4 to M7, the
+# clock's layers, which have less than half the resistance of M2 and M3.
+# Larger drivers, up to BUFx24, took off at most 24 ps there (run record
+# eco-stage-2). Clock nets are left to the tree.
+set raised {}
+foreach name [slew_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        puts "eco: slew at $name left as it is, net [$net getName] is a clock, special or without wires"
+        continue
+    }
+    dict set raised [$net getName] $net
+}
+dict set counts "nets raised" [dict size $raised]
+
 # LEGALIZATION
 # Only new and resized cells may move. Every other cell is locked through the
 # detailed placement and gets its own status back after it.
@@ -128,22 +147,24 @@ foreach inst [$block getInsts] {
     }
 }
 dict set counts "cells placed" [llength $changed]
-if {![llength $changed]} {
+if {![llength $changed] && ![dict size $raised]} {
     dict set counts "nets rerouted" 0
     eco_write_summary $before $after $counts
     eco_fill
     eco_write
     exit
 }
-detailed_placement
+if {[llength $changed]} {
+    detailed_placement
+}
 dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status
 }
 check_placement -verbose
 
-# The nets of every new or moved cell lose their wires, so that both routers
-# take them again.
-set nets {}
+# The nets of every new or moved cell and the raised nets lose their wires,
+# so that both routers take them again.
+set nets $raised
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -175,3 +196,8 @@ write_db $build/eco_edited.odb
 set handle [open $build/eco_nets.txt w]
 puts $handle [join [dict keys $nets] \n]
 close $handle
+if {[dict size $raised]} {
+    set handle [open $build/eco_raised_nets.txt w]
+    puts $handle [join [dict keys $raised] \n]
+    close $handle
+}

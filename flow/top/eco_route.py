@@ -264,8 +264,26 @@ def stage_prepare(input_path, nets_path, work, margin_um):
 
 # ROUTE
 # Global route on the routing stage's layers and adjustments, then detailed
-# route with an iteration limit, and jumpers for antennas.
-def stage_route(nets_path, work, threads, end_iter):
+# route with an iteration limit, and jumpers for antennas. The raised nets
+# take their guides from a second global route on the clock's layers, since
+# the global router has no layer range for a single signal net. The layers
+# are set back before the detailed route, which takes its own range from
+# them. On M4 to M7 it found no way up from a pin in the channel beside a
+# slice, which the held wires fill (DRT-0255).
+LAYERS = "-signal M2-M7 -clock M4-M7"
+RAISED_LAYERS = "-signal M4-M7 -clock M4-M7"
+
+
+def read_guides(path):
+    with open(path) as lines:
+        text = lines.read()
+    guides = dict(re.findall(r"^(\S+)\n\(\n(.*?)^\)\n", text, re.M | re.S))
+    if text.count("\n(\n") != len(guides):
+        fail(f"{path}: {text.count(chr(10) + '(' + chr(10))} nets, {len(guides)} read")
+    return guides
+
+
+def stage_route(nets_path, raised_path, work, threads, end_iter):
     tech = openroad.Tech()
     design = openroad.Design(tech)
     run_tcl(design, f"set_thread_count {threads}")
@@ -277,10 +295,30 @@ def stage_route(nets_path, work, threads, end_iter):
     with open(f"{work}/windows.json") as windows_file:
         windows = {name: odb.Rect(*box) for name, box in json.load(windows_file).items()}
 
-    run_tcl(design, "set_routing_layers -signal M2-M7 -clock M4-M7")
+    run_tcl(design, f"set_routing_layers {LAYERS}")
     for layer, adjustment in (("M2", 0.6), ("M3", 0.45), ("M4", 0.3), ("M5", 0.25)):
         run_tcl(design, f"set_global_routing_layer_adjustment {layer} {adjustment}")
-    run_tcl(design, f"global_route -allow_congestion -congestion_report_file {work}/congestion.rpt")
+    run_tcl(design, f"global_route -allow_congestion -congestion_report_file {work}/congestion.rpt "
+                    f"-guide_file {work}/guides.txt")
+    raised = read_names(raised_path) if os.path.exists(raised_path) else []
+    if raised:
+        run_tcl(design, f"set_routing_layers {RAISED_LAYERS}")
+        run_tcl(design, f"global_route -allow_congestion -congestion_report_file {work}/congestion_raised.rpt "
+                        f"-guide_file {work}/guides_raised.txt")
+        run_tcl(design, f"set_routing_layers {LAYERS}")
+        guides = read_guides(f"{work}/guides.txt")
+        raised_guides = read_guides(f"{work}/guides_raised.txt")
+        for name in raised:
+            if name not in raised_guides:
+                fail(f"raised net {name} has no guides in {work}/guides_raised.txt")
+            guides[name] = raised_guides[name]
+        with open(f"{work}/guides_merged.txt", "w") as out:
+            for name, body in guides.items():
+                out.write(f"{name}\n(\n{body})\n")
+        run_tcl(design, f"read_guides {work}/guides_merged.txt")
+        for name in raised:
+            layers = {guide.getLayer().getName() for guide in block.findNet(name).getGuides()}
+            log(f"raised net {name} guided on {' '.join(sorted(layers))}")
 
     drc_report = f"{work}/route_drc.rpt"
     if os.path.exists(drc_report):
@@ -309,6 +347,17 @@ def stage_route(nets_path, work, threads, end_iter):
     violations = 0
     if os.path.exists(drc_report):
         violations = open(drc_report).read().count("violation type:")
+
+    for name in raised:
+        if block.findNet(name).getWire() is None:
+            continue
+        lengths = {}
+        for shape in wire_shapes(block.findNet(name).getWire(), db_tech):
+            if shape[0] == "rect":
+                rect = shape[2]
+                lengths[shape[1].getName()] = lengths.get(shape[1].getName(), 0) + max(rect.dx(), rect.dy())
+        log(f"raised net {name}: " + ", ".join(f"{layer} {length / block.getDbUnitsPerMicron():.1f} um"
+                                               for layer, length in sorted(lengths.items())))
 
     problems = []
     guard = design.micronToDBU(1.0)
@@ -516,15 +565,19 @@ def stage(name, *arguments, log_path):
     return openroad_run(["-python", "-exit", os.path.abspath(__file__), name] + [str(a) for a in arguments], log_path)
 
 
-def touched_route(build, nets, work, margin, end_iter, edited, spliced):
+def touched_route(build, nets, raised, work, margin, end_iter, edited, spliced):
     """Returns the violations that the spliced top has and the edited one has not, or None if the route
     itself failed. The edited top has the touched nets without wires."""
     nets_path = f"{work}/nets.txt"
     with open(nets_path, "w") as out:
         out.write("\n".join(nets) + "\n")
+    raised_path = f"{work}/raised_nets.txt"
+    with open(raised_path, "w") as out:
+        out.write("".join(name + "\n" for name in raised))
     if stage("stage_prepare", edited, nets_path, work, margin, log_path=f"{work}/prepare.log"):
         fail(f"preparation failed, see {work}/prepare.log")
-    if stage("stage_route", nets_path, work, os.environ["THREADS"], end_iter, log_path=f"{work}/route.log"):
+    if stage("stage_route", nets_path, raised_path, work, os.environ["THREADS"], end_iter,
+             log_path=f"{work}/route.log"):
         log(f"routing failed, see {work}/route.log")
         return None
     result = json.load(open(f"{work}/route.json"))
@@ -575,13 +628,15 @@ def main():
     spliced = os.path.abspath(f"{build}/eco_spliced.odb")
     work = os.path.abspath(f"{build}/eco_route")
     os.makedirs(work, exist_ok=True)
-    record = {"nets": read_names(nets_file), "rounds": []}
+    raised_file = f"{build}/eco_raised_nets.txt"
+    raised = read_names(raised_file) if os.path.exists(raised_file) else []
+    record = {"nets": read_names(nets_file), "raised": raised, "rounds": []}
 
     nets = read_names(nets_file)
     passed = False
     for attempt in range(args.releases + 1 if args.touched else 0):
         began = time.time()
-        violations = touched_route(build, nets, work, args.margin, args.end_iter, edited, spliced)
+        violations = touched_route(build, nets, raised, work, args.margin, args.end_iter, edited, spliced)
         record["rounds"].append({"nets": len(nets), "seconds": round(time.time() - began, 1),
                                  "violations": violations})
         if violations == []:
@@ -623,7 +678,7 @@ def main():
 if STAGE == "stage_prepare":
     stage_prepare(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
 elif STAGE == "stage_route":
-    stage_route(sys.argv[2], sys.argv[3], int(sys.argv[4]), int(sys.argv[5]))
+    stage_route(sys.argv[2], sys.argv[3], sys.argv[4], int(sys.argv[5]), int(sys.argv[6]))
 elif STAGE == "stage_splice":
     stage_splice(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
 elif STAGE == "stage_unrouted":
