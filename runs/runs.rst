@@ -877,6 +877,18 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - 0 router violations after detailed route; the spliced ECO route added one corner spacing
      - :doc:`top-21`
+   * - eco-stage-2
+     - top-21's routed top and ECO edit, held wires drawn flush, nets over the slew limit routed on M4 to M7
+     - top ECO
+     - 6 hold buffers
+     - not recorded
+     - not recorded
+     - 10.8, extracted after the ECO route
+     - 0.0
+     - 3.6, extracted
+     - not recorded
+     - 0 new router-checker violations, 0 slew violations at SS; sign-off DRC not run
+     - :doc:`eco-stage-2`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and
