@@ -115,12 +115,17 @@ set after [eco_figures after]
 # A pin that the swaps leave over the slew limit ends a long wire, and in
 # top-21 both such wires crossed a slice on 116 um of M2 along the die edge,
 # where no repeater can stand. Their nets are routed again on M4 to M7, the
-# clock's layers, which have less than half the resistance of M2 and M3.
+# clock's layers, whose resistance per micron is under half that of M2.
 # Larger drivers, up to BUFx24, took off at most 24 ps there (run record
 # eco-stage-2). Clock nets are left to the tree.
 set raised {}
 foreach name [slew_pins] {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts "eco: slew at $name left as it is, not a cell pin"
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
         puts "eco: slew at $name left as it is, net [$net getName] is a clock, special or without wires"
         continue
