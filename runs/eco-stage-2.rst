@@ -42,16 +42,31 @@ wire of shape type NONE as a path along its centre line whose ends stick
 out by half its width, so in the copy the patch ran from 198.359 to
 198.388 um. The two wires then overlap by 1 nm in height and sit 18 nm apart
 side by side, which is legal, and the corner the full top has does not
-exist. Every held wire was in fact 9 nm (M2, M3) or 12 nm (M4 and up) longer
-at each end in the copy, which also explains the corner spacings of eco-1
-and eco-stage-1. With the same held shapes rewritten as COREWIRE, whose ends
-the router keeps flush, its checker reports the violation in the copy too.
+exist. Every held wire was longer by half its width at each end in the
+copy (9 nm on M2 and M3). With the same held shapes rewritten as COREWIRE,
+whose ends the router keeps flush, its checker reports the violation in the
+copy too.
 
 The copy now draws the held shapes as COREWIRE (``HELD_SHAPE`` in
 ``flow/top/eco_route.py``). Only the copy has them, since the splice copies
 the wires of the routed nets alone. The checker on the full top, the
 comparison of the edited and spliced tops and the fallback stay as they
 were.
+
+To see the fix on more than one corner, we took 48 more nets from top-21's
+edited top at random (2 to 4 pins, pins within 20 um, all within the
+windows of the 11 nets), removed their wires and routed the 59 nets alone,
+once with flush held wires and once with the old shape type. Both routes
+ended with no violation in the copy. On the full top the flush copy added
+none, and the old one added five corner spacings, three on M2 and two on M3.
+The route in the copy took 84 s each time, and the driver 258.5 s to the
+final database with flush wires and 234.9 s to its failure with the old
+ones:
+
+.. code-block:: text
+
+   violation on the spliced top: Corner Spacing, net:_13159_ net:_13164_, (518.8910, 204.8220) - (518.8940, 204.8400) on Layer M2
+   violation on the spliced top: Corner Spacing, net:net17757 net:net17603, (531.0540, 219.2990) - (531.0720, 219.3020) on Layer M3
 
 Slews over the limit
 --------------------
@@ -215,16 +230,17 @@ top's SDC, by hand, since the finish stage is a make stage of the whole top.
 
 An earlier run of A in the main build folder gave the same checker figures
 in 195.5 s, and its final database was not kept. The peak memory of the driver is that of the checker sessions on the full
-top. The slack through ``wire20262/A`` grows by 137 ps at SS and its hold
-slack shrinks by 99 ps at FF, since the path lost most of its wire delay.
-Both stay far from their limits.
+top. The setup slack through ``wire20262/A`` grows by 137 ps and its hold slack
+shrinks by 99 ps, since the path lost most of its wire delay. Both stay far
+from their limits.
 
 Not checked
 -----------
 
 * No route of the whole top ran, and no make run of ``top-eco``. The
-  fallback route of the whole top does not raise the listed nets: it routes
-  them on the edited top's own guides, which for these two nets ran on M2.
+  fallback route of the whole top does not raise the listed nets. It
+  routes them on the guides of the edited top, which the repair step does
+  not raise, so they can end on M2 again.
 * The finish stage, GDS and sign-off did not run on either final database.
   Sign-off's DRC, its electrical check and its timing were not read, and the
   extraction above is the ECO's, run by hand.
@@ -234,8 +250,9 @@ Not checked
 * The checker finds 86 violations in run A's boxes on the edited top, which
   the routing stage reported clean. They are the same before and after the
   splice and were not looked into.
-* Flush held wires were tried on top-21's 11 nets only. The 59 and 78 nets
-  of eco-stage-1 on top-20 were not routed again.
+* Flush held wires were tried on top-21's 11 nets and on the 59 nets of the
+  test above. The 59 and 78 nets of eco-stage-1 on top-20 were not routed
+  again.
 * ``--no-whole-top`` and the new failures of the guide merge (a net count
   that does not match, a raised net without guides) were each seen to fail
   once, on run B's first try and on a broken guide file and a raised list
