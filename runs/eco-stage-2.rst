@@ -42,8 +42,8 @@ wire of shape type NONE as a path along its centre line whose ends stick
 out by half its width, so in the copy the patch ran from 198.359 to
 198.388 um. The two wires then overlap by 1 nm in height and sit 18 nm apart
 side by side, which is legal, and the corner the full top has does not
-exist. Every held wire was longer by half its width at each end in the
-copy (9 nm on M2 and M3). With the same held shapes rewritten as COREWIRE,
+exist. Every held wire segment was longer by half its width at each end in
+the copy (9 nm on M2 and M3). With the same held shapes rewritten as COREWIRE,
 whose ends the router keeps flush, its checker reports the violation in the
 copy too.
 
@@ -115,14 +115,18 @@ and lists them in ``eco_raised_nets.txt``. Clock nets are left alone. In the
 cut-down copy these nets take their guides from a second global route on
 M4 to M7, the clock's layers, and every other net keeps the guides of the
 first. The layers are set back to M2 to M7 before the detailed route. Left
-at M4 to M7, the router took its own range from them and stopped on
-``net20261`` in the channel west of the slice, which the held wires fill:
+at M4 to M7, the router stopped on ``net20261`` in the channel west of the
+slice, which the held wires fill, and two more gcells of pin guide on M1 to
+M5 around each pin did not help:
 
 .. code-block:: text
 
    [ERROR DRT-0255] Maze Route cannot find path of net net20261 in worker of routeBox ( 7980 319200 ) ( 11970 323190 ).
 
-With the layers set back, both nets crossed the slice on M6:
+The same guides routed clean in a session that had not set the layers, so
+the detailed router appears to take its layer range from the last
+``set_routing_layers``. With the layers set back, both nets crossed the
+slice on M6:
 
 .. code-block:: text
 
@@ -184,7 +188,7 @@ top's SDC, by hand, since the finish stage is a make stage of the whole top.
      - 346.4, 322.2
      - 59.3, 60.8
    * - setup and hold slack at ``wire20262/A`` (ps)
-     -
+     - not extracted
      - +509.6, +184.2
      - +646.4, +85.5
 
@@ -229,10 +233,11 @@ top's SDC, by hand, since the finish stage is a make stage of the whole top.
      - 41.6, 2.1 GB
 
 An earlier run of A in the main build folder gave the same checker figures
-in 195.5 s, and its final database was not kept. The peak memory of the driver is that of the checker sessions on the full
-top. The setup slack through ``wire20262/A`` grows by 137 ps and its hold slack
-shrinks by 99 ps, since the path lost most of its wire delay. Both stay far
-from their limits.
+in 195.5 s, and its final database was not kept. The peak memory of the
+driver is that of the checker sessions on the full top. The setup slack
+through ``wire20262/A`` grows by 137 ps and its hold slack shrinks by 99 ps,
+since the path lost most of its wire delay. Both stay far from their
+limits.
 
 Not checked
 -----------
