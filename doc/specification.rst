@@ -184,23 +184,38 @@ non-default rule. The router puts most of it on M4 and M5.
 
 The top's registers are reached through one tap per region (the west strip,
 ch0 to ch2, the east half of the horizontal channel and the east region) and
-the slices through a hand-built branch. The tree stage levels the regions
-with delay buffers in front of their taps, on arrivals that it measures
-itself after a global route of the whole top with the routing stage's layer
-settings. The target is computed once from those arrivals, as the middle between the
-earliest slice register and the latest register of any region, and each
-region is then delayed until the middle of its register range at SS without
-derate meets it. The slices' registers count through their
-view's clock tree arcs, and each added buffer is routed again before the
-next one is judged.
+the slices through a hand-built branch. The tree builder can leave a leaf
+buffer driving registers up to 120 um away along a channel. The global
+router takes such a leaf for a signal net, on any signal layer, so its delay
+changed by up to 100 ps from one route of the same netlist to the next
+(runs top-21 and top-22).
+Every leaf wider than the 30 um cluster diameter is therefore cut into
+groups, and each far group gets a copy of the leaf buffer fed from the same
+net, which keeps every register at the same number of levels.
+
+The tree stage levels the regions with delay buffers in front of their
+taps, on arrivals that it measures itself after a global route of the whole
+top with the routing stage's layer settings. The target is the middle
+between the earliest slice register and the latest register of any region,
+and each region is delayed until the middle of its register range at SS
+without derate meets it. The slices' registers count through their view's
+clock tree arcs, and each added buffer is routed again before the next one
+is judged.
+
+The two halves of the slice branch take different layers along the channel,
+so each column buffer drives a delay buffer next to it, which drives the
+column's two slice pins. The pair of sizes is chosen per column from the
+measured arrivals, so that every column lands nearest the latest of the
+columns' fastest arrivals. Only sizes that fit in the free sites are tried,
+so a resize moves no cell and no wire.
 
 The routing stage routes the clock again together with the edited signal
-nets, and the regions move with it, since no global route of a net can be
-held into the next one. No stage trims the balance after that: a trim at the
-routing stage stopped the repair after it (run bal-3). The regions' arrivals
-are therefore recorded at the tree stage, after global route and after
-extraction, and the flat skew and insertion are judged after extraction by
-the flat clock check of ``make signoff``.
+nets. After its global route it chooses the column sizes again and trims
+the regions against a target taken afresh in the same way. A late region's
+delay buffers move to faster threshold flavours, one at a time, and an early
+region gets further delay buffers. The regions' arrivals are recorded at the
+tree stage and after global route, and the flat skew and insertion are
+judged after extraction by the flat clock check of ``make signoff``.
 
 Test
 ~~~~

@@ -90,6 +90,146 @@ proc pad {first count {master BUFx2_ASAP7_75t_R}} {
     }
 }
 
+# SLICE COLUMNS
+# The two halves of the slice branch take different layers along the
+# channel, which left the west columns 30 to 40 ps earlier than the east in
+# top-21 (runs/top-22.rst). Each column buffer therefore drives one delay
+# buffer next to it, and that buffer drives the column's two slice pins. The
+# pair of sizes is chosen per column so that every column lands nearest the
+# latest of the columns' fastest arrivals. Only sizes that fit in the free
+# space at the cell's place are tried, since the routing stage holds the
+# clock cells in place.
+proc column_arrival {column} {
+    set pins [get_pins [list u_slice$column/isp_clk u_slice[expr {$column + 4}]/isp_clk]]
+    lassign [arrival_range $pins] early late
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc fits {inst master neighbours} {
+    lassign [$inst getLocation] x y
+    set x_max [expr {$x + [$master getWidth]}]
+    set y_max [expr {$y + [$master getHeight]}]
+    foreach box $neighbours {
+        lassign $box x_min y_min other_x_max other_y_max
+        if {$x_min < $x_max && $other_x_max > $x && $y_min < $y_max && $other_y_max > $y} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Boxes of the cells within 3 um of the named cells, by name.
+proc neighbour_boxes {names} {
+    global block dbu
+    set boxes {}
+    set reach [expr {3 * $dbu}]
+    foreach name $names {
+        set box [[$block findInst $name] getBBox]
+        lappend areas $name [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        dict set boxes $name {}
+    }
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        foreach {name area} $areas {
+            lassign $area x_min y_min x_max y_max
+            if {[$other getName] ne $name && [$box xMin] < $x_max && [$box xMax] > $x_min \
+                    && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+                dict lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc level_slice_columns {} {
+    global block
+    set new {}
+    foreach column {0 1 2 3} {
+        if {[$block findInst clkbuf_column_$column] eq "NULL"} {
+            lappend new $column
+        }
+    }
+    if {[llength $new]} {
+        global_route -start_incremental
+        foreach column $new {
+            set driver [$block findInst clkbuf_slice_$column]
+            set output [$driver findITerm Y]
+            set net [$output getNet]
+            lassign [$driver getLocation] x y
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
+                clkbuf_column_$column]
+            $pad setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+            $pad setPlacementStatus PLACED
+            set inner [odb::dbNet_create $block clkbuf_column_${column}_in]
+            $inner setSigType CLOCK
+            $inner setDoNotTouch [$net isDoNotTouch]
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $inner setNonDefaultRule [$net getNonDefaultRule]
+            }
+            $output disconnect
+            $output connect $inner
+            [$pad findITerm A] connect $inner
+            [$pad findITerm Y] connect $net
+        }
+        detailed_placement -max_displacement {5 5}
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+    }
+
+    set drivers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+    set pads {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+    set choices {}
+    set fastest {}
+    set names {}
+    foreach column {0 1 2 3} {
+        lappend names clkbuf_slice_$column clkbuf_column_$column
+    }
+    set neighbours [neighbour_boxes $names]
+    foreach column {0 1 2 3} {
+        set driver [$block findInst clkbuf_slice_$column]
+        set pad [$block findInst clkbuf_column_$column]
+        set kept [list [[$driver getMaster] getName] [[$pad getMaster] getName]]
+        set arrivals {}
+        foreach driver_name $drivers {
+            set driver_master [[ord::get_db] findMaster $driver_name]
+            if {$driver_name ne [lindex $kept 0] && ![fits $driver $driver_master \
+                    [dict get $neighbours clkbuf_slice_$column]]} continue
+            $driver swapMaster $driver_master
+            foreach pad_name $pads {
+                set pad_master [[ord::get_db] findMaster $pad_name]
+                if {$pad_name ne [lindex $kept 1] && ![fits $pad $pad_master \
+                    [dict get $neighbours clkbuf_column_$column]]} continue
+                $pad swapMaster $pad_master
+                lappend arrivals [list $driver_name $pad_name [column_arrival $column]]
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster [lindex $kept 0]]
+        $pad swapMaster [[ord::get_db] findMaster [lindex $kept 1]]
+        dict set choices $column $arrivals
+        lappend fastest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 2}]]
+    }
+    set target [tcl::mathfunc::max {*}$fastest]
+    foreach column {0 1 2 3} {
+        set best ""
+        foreach entry [dict get $choices $column] {
+            if {$best eq "" || abs([lindex $entry 2] - $target) < abs([lindex $best 2] - $target)} {
+                set best $entry
+            }
+        }
+        lassign $best driver_name pad_name
+        [$block findInst clkbuf_slice_$column] swapMaster [[ord::get_db] findMaster $driver_name]
+        [$block findInst clkbuf_column_$column] swapMaster [[ord::get_db] findMaster $pad_name]
+        puts [format "slice column %d: %s and %s, pins at %.1f ps for a target of %.1f ps" \
+            $column $driver_name $pad_name [column_arrival $column] $target]
+    }
+
+    # The routed estimate brings the arrivals up to date. A swap also marks
+    # its nets' parasitics invalid, which only a placement estimate clears, so
+    # the caller does that before any repair (EST-0104).
+    estimate_parasitics -global_routing
+}
+
 # Clock pins of isp_clk by region, the slices' own pins included. Registers
 # count by where they stand, so that those behind a clock gate count too.
 proc clock_regions {} {
@@ -147,6 +287,7 @@ proc route_top {} {
 # 240 ps, which leaves no room for a 40 ps step, and the BUFx12f moves them
 # by 10 to 12 ps (runs/bal-3.rst).
 proc balance_clock {} {
+    level_slice_columns
     set pins [clock_regions]
     set ::pad_count 0
     set ranges [region_ranges $pins]
@@ -173,7 +314,7 @@ proc balance_clock {} {
         global_route -start_incremental
         pad clkbuf_slice_west 1 BUFx12f_ASAP7_75t_SL
         pad clkbuf_slice_east 1 BUFx12f_ASAP7_75t_SL
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
         lassign [arrival_range $slice_pins] pin_early pin_late
         puts [format "clock balance: slices, 1 buffer a side, pins %.1f to %.1f ps" $pin_early $pin_late]
@@ -190,7 +331,7 @@ proc balance_clock {} {
             set more [expr {max(1, round(($target - $middle) / $step))}]
             global_route -start_incremental
             pad clkbuf_tap_$region $more
-            global_route -end_incremental
+            global_route -end_incremental -allow_congestion
             estimate_parasitics -global_routing
             set before $middle
             lassign [arrival_range $region_pins] early late

@@ -101,8 +101,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t
     -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 20 \
     -repair_clock_nets
 
-# Clock buffers dropped next to a slice go to the nearest row, up to half a
-# slice away.
+# LEAF COPIES
+# Leaves wider than the cluster diameter get a buffer copy per far group
+# before anything is measured. Clock buffers dropped next to a slice then go
+# to the nearest row, up to half a slice away.
+source $::env(FLOW_DIR)/top/edits.tcl
+puts "clock leaf copies: [copy_far_leaves 30]"
 detailed_placement -max_displacement {60 90}
 
 # TRUNK RULE

@@ -45,6 +45,94 @@ proc sink_groups {sinks diameter} {
         [sink_groups [lrange $sorted $cut end] $diameter]]
 }
 
+# LEAF COPIES
+# The tree builder can leave a leaf buffer driving sinks up to 120 um away
+# along a channel, and a split buffer behind it would make those sinks one
+# level later than the rest of the region. Such a leaf is cut into groups no
+# wider than the cluster diameter instead. The group nearest the buffer keeps
+# it, and every other group gets a copy of the buffer at its centre, fed from
+# the buffer's own input net. The global router takes a leaf for a signal
+# net, on any signal layer, so a long leaf also changes its delay from one
+# route to the next. Returns the number of copies.
+proc copy_far_leaves {diameter} {
+    set block [ord::get_db_block]
+    set diameter_dbu [ord::microns_to_dbu $diameter]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [string match clkbuf_* [$inst getName]]} {
+                set sinks {}
+                break
+            }
+            set box [$inst getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[llength $sinks] > 1} {
+            lappend leaves $net $driver $sinks
+        }
+    }
+
+    set added 0
+    foreach {net driver sinks} $leaves {
+        set groups [sink_groups $sinks $diameter_dbu]
+        if {[llength $groups] < 2} continue
+        set buffer [$driver getInst]
+        set box [$buffer getBBox]
+        set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set placed {}
+        foreach group $groups {
+            set count [llength $group]
+            set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double($count))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double($count))}]
+            set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            lappend placed [list $group $x $y $distance]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set input [[$buffer findITerm A] getNet]
+        foreach entry $placed {
+            lassign $entry group x y distance
+            if {$distance == $nearest} continue
+
+            # A group of the tree builder's dummy loads alone loses them.
+            set loads [lmap sink $group {lindex $sink 0}]
+            if {![llength [lsearch -all -inline -not -glob [lmap iterm $loads {[$iterm getInst] getName}] clkload*]]} {
+                foreach iterm $loads {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                continue
+            }
+            set name clkbuf_copy_$added
+            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            $copy setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+            $copy setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_out]
+            $output setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $output
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            puts [format "clock leaf %s: %d sinks %.1f um from the buffer to %s" [$net getName] \
+                [llength $group] [ord::dbu_to_microns $distance] $name]
+            incr added
+        }
+    }
+    return $added
+}
+
 proc split_clock_leaves {limit {diameter 30}} {
     set leaf_buffer BUFx4_ASAP7_75t_SL
     set added 0

@@ -93,6 +93,89 @@ set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
+# SLICE COLUMNS
+# The columns' drivers are sized again on this stage's own route.
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/top/clock_balance.tcl
+level_slice_columns
+
+# REGION TRIM
+# The routing stage's own global route moves the regions again. With the
+# target taken afresh in the same way, a late region's delay buffers are
+# moved to faster threshold flavours, one at a time, which keeps their
+# outlines and wires, and an early region gets further delay buffers as at
+# the tree stage.
+proc tap_pads {region} {
+    global block
+    set pads {}
+    set net [[[$block findInst clkbuf_tap_$region] findITerm A] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_pad_* [[$driver getInst] getName]]} break
+        lappend pads [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $pads
+}
+
+proc trim_regions {} {
+    global block
+    set pins [clock_regions]
+    set ranges [region_ranges $pins]
+    set slice_early {}
+    set lates {}
+    dict for {region range} $ranges {
+        lappend lates [lindex $range 1]
+        if {[string match slices* $region]} {
+            lappend slice_early [lindex $range 0]
+        }
+    }
+    set target [expr {([tcl::mathfunc::min {*}$slice_early] + [tcl::mathfunc::max {*}$lates]) / 2.0}]
+    puts [format "clock trim: target middle %.1f ps" $target]
+    if {![info exists ::pad_count]} {
+        set ::pad_count 0
+    }
+    dict for {region region_pins} $pins {
+        if {[string match slices* $region]} continue
+        lassign [dict get $ranges $region] early late
+        set middle [expr {($early + $late) / 2.0}]
+        set before $middle
+        set swaps 0
+        foreach flavour {L SL} {
+            foreach inst [tap_pads $region] {
+                if {$middle <= $target + 3.0} break
+                set name [[$inst getMaster] getName]
+                if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base current]} continue
+                if {$current eq "SL" || ($current eq "L" && $flavour eq "L")} continue
+                $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+                incr swaps
+                lassign [arrival_range $region_pins] early late
+                set middle [expr {($early + $late) / 2.0}]
+            }
+        }
+        set added 0
+        if {$target - $middle > 12.0} {
+            set added [expr {max(1, round(($target - $middle) / 23.0))}]
+            global_route -start_incremental
+            pad clkbuf_tap_$region $added
+            global_route -end_incremental -allow_congestion
+            estimate_parasitics -global_routing
+            lassign [arrival_range $region_pins] early late
+            set middle [expr {($early + $late) / 2.0}]
+        }
+        puts [format "clock trim: %s, %d swaps, %d buffers, middle from %.1f to %.1f ps" \
+            $region $swaps $added $before $middle]
+    }
+    estimate_parasitics -global_routing
+}
+trim_regions
+
+# A swap marks its nets' parasitics invalid, and only the placement estimate
+# clears that mark, without which the next repair stops (EST-0104). The
+# routed estimate then comes back.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # REPAIR ON ROUTED WIRES
 # The SDC is read again once the routed wires are estimated, since each port's
 # budget counts from the registers' mean clock arrival at the moment it is
@@ -104,7 +187,6 @@ global_route -congestion_iterations 50 -congestion_report_file $build/congestion
 # The slices' pins keep 20 ps, since extraction read up to 9.3 ps less there
 # and the slice's view reads hold about 4 ps kinder than flat timing
 # (runs/top-14.rst). Other endpoints keep 5 ps.
-estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -119,7 +201,6 @@ puts "repair on routed wires: end [clock format [clock seconds] -format %H:%M:%S
 
 # REPORTS
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/top/clock_balance.tcl
 write_regions grt
 write_top_report grt
 write_db $build/grt.odb

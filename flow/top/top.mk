@@ -95,7 +95,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 # them look taken. Then the trunk, the taps, the tree and the repair.
 TOP_SLICE_LIBS := $(SLICE_VIEWS)/awb_slice_ss.lib $(SLICE_VIEWS)/awb_slice_ff.lib
 TOP_CTS_SCRIPTS := flow/setup.tcl flow/top/scan_ports.py flow/scan_stitch.py flow/top/cts.tcl \
-	flow/top/clock_balance.tcl flow/report.tcl flow/top/stage_report.tcl flow/route_picture.py
+	flow/top/clock_balance.tcl flow/top/edits.tcl flow/report.tcl flow/top/stage_report.tcl flow/route_picture.py
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_SLICE_LIBS) FORCE
 	@$(FLOW_STAMP) $@ $(TOP_BUILD)/place.odb $(TOP_SLICE_LIBS) $(TOP_SDC) $(TOP_CTS_SCRIPTS) -- \
