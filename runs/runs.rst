@@ -889,6 +889,18 @@ placed top with north up, in the colours of the slice's picture.
      - not recorded
      - 0 new router-checker violations, 0 slew violations at SS; sign-off DRC not run
      - :doc:`eco-stage-2`
+   * - top-22
+     - top-21's placement, leaf copies and per-column slice sizing (trial b)
+     - top tree stage
+     - 75 leaf copies, 2,222 hold buffers
+     - not recorded
+     - not recorded
+     - 1.3
+     - not recorded
+     - 5.0
+     - not routed
+     - flat skew about 65 ps on a fresh global route; the routing stage stopped with EST-0104 in trials a to c
+     - :doc:`top-22`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and
