@@ -9,7 +9,9 @@ case, the change that followed, and the test or run that covers it. Test
 names are the bench runs listed in the verification note (``slice:NAME`` and
 ``top:NAME``). Rows S1 to S9 come from the same kind of review of release
 2.0's changes, the spare clusters and the measured clock balance, made with
-only the requirements and the changed plan.
+only the requirements and the changed plan. Rows S10 to S14 come from a
+review of the later clock changes (leaf copies, column sizing and the
+routing stage's trim), made the same way.
 
 .. list-table::
    :header-rows: 1
@@ -173,10 +175,12 @@ only the requirements and the changed plan.
        on M4 and M5.
      - medium
      - No clock route can be held from one global route to the next (runs
-       bal-1 to bal-3), and a trim at the routing stage stopped its repair.
-       The regions are recorded at the tree stage, after global route and
-       after extraction, and the flat clock check judges skew and insertion
-       after extraction. The trunk's layers are stated as routed.
+       bal-1 to bal-3). Far leaves are copied so that their delay no longer
+       follows the router's layers, and the routing stage sizes the slice
+       columns again and trims the regions after its own global route (run
+       top-22). The regions are recorded at the tree stage and after global
+       route, and the flat clock check judges skew and insertion after
+       extraction. The trunk's layers are stated as routed.
      - ``flat-clock`` in ``make signoff``; ``*_regions.txt`` of each run
    * - S3
      - Levelling without derate leaves no room for the 5% OCV in the 100 ps
@@ -233,12 +237,65 @@ only the requirements and the changed plan.
      - low
      - Corrected.
      - none needed
+   * - S10
+     - The trim can only speed up a late region through its delay buffers.
+       The region that holds the latest register is within 20 ps of the
+       target at the tree stage, so it gets none. If the routing stage's
+       route makes it 20 ps later, the target rises by 10 ps, the early
+       regions are padded after it and a skew of 84.1 ps becomes 104.1 ps.
+     - medium
+     - Open. A later revision can give every region one RVT delay buffer at
+       the tree stage (an R to SL swap recovers about 11.7 ps at SS for
+       about 30 ps of insertion) or let the trim swap the tap itself.
+     - ``grt_regions.txt`` of each run, ``flat-clock``
+   * - S11
+     - A leaf copy is fed from the leaf buffer's input net, so the long wire
+       to the far group moves onto the parent net. With 100 um of M4 behind
+       a ``BUFx4`` parent, the copy's input slew reads about 71 ps at SS
+       (86 ps at 120 um), and the sibling leaves of that parent gain about
+       20 ps. The stage's own clock slew report reads register clock pins
+       only.
+     - medium
+     - Open. Sign-off's electrical and clock checks read every clock pin,
+       the copies' inputs included. A later revision can upsize a parent
+       that feeds a far copy.
+     - sign-off ``electrical``, ``flat-clock``
+   * - S12
+     - The trim charges 23 ps for each delay buffer that it adds, while the
+       first one in front of a tap costs about 40 ps, and it does not measure
+       again before adding the next. A region 13 ps early with no delay
+       buffer ends 27 ps late.
+     - low
+     - Open. A later revision can use the tree stage's loop, one buffer at a
+       time with a measure after each.
+     - ``grt_regions.txt`` of each run
+   * - S13
+     - Leaves driven by a clock gate, dont_touch leaves and leaves with a
+       clock buffer or slice among their loads are not copied, and the
+       routing stage still splits leaves wider than 45 um with a buffer,
+       which adds a level to their far registers (36 to 40 ps at SS).
+     - low
+     - The specification states the exceptions. The routing stage's log
+       gives the number of split leaves.
+     - ``route.log`` (``clock leaf buffers``), ``flat-clock``
+   * - S14
+     - The specification said that only timing repair uses SLVT, while the
+       column buffers and the trim's swaps place SLVT cells.
+     - low
+     - Corrected. A few dozen cells leave the 35% limit far off.
+     - SLVT share in ``make signoff``
 
 Items checked that held: the line-buffer schedule at one read and one write
 per bank per four cells, the zone read-modify-write rate, histogram and flag
 capacities, the readback round trip, the camera latency of 4, the block
 outline at 1.6:1 with 12 um channels, the macro area of 6,601 um2 a slice,
 the pin pitch on the west edge, and scan chains within one clock domain.
+
+For S10 to S14 these held: the regions' balance across corners (an R to SL
+swap buys 11.7 ps at SS and 3.7 ps at FF, and hold at FF is repaired after
+the trim and signed off), reset, and the insertion cap, since padding never
+lifts a region above the latest register. Shift-mode hold at FF after the
+trim was not worked.
 
 For S1 to S9 these held: the tie values of every gate in the mix, the
 shares of both levels, the lattice's 32 um cover, the fit of a cluster in

@@ -189,9 +189,12 @@ buffer driving registers up to 120 um away along a channel. The global
 router takes such a leaf for a signal net, on any signal layer, so its delay
 changed by up to 100 ps from one route of the same netlist to the next
 (runs top-21 and top-22).
-Every leaf wider than the 30 um cluster diameter is therefore cut into
-groups, and each far group gets a copy of the leaf buffer fed from the same
-net, which keeps every register at the same number of levels.
+Every buffer-driven leaf wider than the 30 um cluster diameter is therefore
+cut into groups, and each far group gets a copy of the leaf buffer fed from
+the same net, which keeps every register at the same number of levels.
+Leaves driven by a clock gate, dont_touch leaves and leaves that feed a
+clock buffer or a slice are not copied. The routing stage still splits any
+leaf wider than 45 um with a buffer and logs how many it split.
 
 The tree stage levels the regions with delay buffers in front of their
 taps, on arrivals that it measures itself after a global route of the whole
@@ -678,5 +681,6 @@ four 16 x 6 products takes about 7,800 cells. Nothing was added to reach
 these counts and no function was cut to meet the estimate; the outlines
 follow the synthesized areas.
 
-SLVT cells are at most 35% at each level. Synthesis maps to LVT and RVT, and
-SLVT is used only by timing repair.
+SLVT cells are at most 35% at each level. Synthesis maps to LVT and RVT.
+SLVT comes from timing repair and from the top's clock balance, whose
+column buffers and trimmed delay buffers may take SLVT sizes.
