@@ -165,6 +165,9 @@ foreach line $lines {
     if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> stated]} {
         continue
     }
+    if {[regexp {^Warning \d+: } $line]} {
+        continue
+    }
     set name [string trim $line]
     if {$name eq ""} {
         continue
