@@ -901,6 +901,42 @@ placed top with north up, in the colours of the slice's picture.
      - not routed
      - flat skew about 65 ps on a fresh global route; the routing stage stopped with EST-0104 in trials a to c
      - :doc:`top-22`
+   * - top-23
+     - 91bc843, release 2.0 flow (3f08ccc), clean run
+     - slice sign-off
+     - 29,620 and 180 spares
+     - 4,132
+     - 58.0
+     - 2.7
+     - 0.0
+     - 5.1 in sign-off
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - :doc:`top-23`
+   * - top-23
+     - as above
+     - top global route
+     - 34,116 and 564 spares
+     - 5,284
+     - 82.6
+     - -60.2
+     - -7,410.5
+     - 9.5
+     - not recorded
+     - flat skew 67.3 ps at global route
+     - :doc:`top-23`
+   * - top-23
+     - as above
+     - top sign-off
+     - 34,120 and 564 spares
+     - 4,869 in sign-off
+     - 82.6
+     - 5.7
+     - 0.0
+     - 7.6 in sign-off
+     - 0
+     - flat skew 69.6 ps, flat setup +2.7 ps, flat hold +3.0 ps; see the record for the sign-off verdict
+     - :doc:`top-23`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

@@ -9,14 +9,16 @@ SRAMs. The top (`awb_top`) holds the estimator, which reads each slice at its
 end of frame and sends R and B gains back to the camera, an AHB-Lite slave
 with its register file, and the pipeline stations of the long buses.
 
-<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-19, on slice-24): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
+<img src="runs/awb_top_route.png" width="640" alt="awb_top routed (run top-23, release 2.0): eight slices in two rows, stations in the channels and the west strip, the estimator on the east side, clock nets drawn in red">
 
 **Status: HEAD is release 2.0, which is not signed off yet.** Release 2.0
 is the next base revision of both levels. It takes release 1.1's change into
 the RTL, carries clusters of spare cells in both levels for fixes on metal
 and via layers alone, and balances the top's clock on arrivals that the run
-measures on its own global route. No clean `make signoff` of release 2.0 has
-run yet (see Release 2.0 below for what has run).
+measures on its own global route. Its clean run, top-23, signed off the
+slice and passed the flat clock and timing checks, but ended in PROJECT
+SIGNOFF FAIL on three faults of the checks' own inputs, which were fixed
+after it and checked again on the same build (see Release 2.0 below).
 
 Releases 1.0 and 1.1 were signed off by one clean run, top-20, at commit
 c46f475 (`make signoff SIGNOFF_RECORD=--record THREADS=8` in a fresh clone
@@ -44,8 +46,10 @@ Release 2.0's RTL is frozen at commit 91bc843. What changed from release
 - Clock balance. The top's tree stage levels its regions on arrivals from
   its own global route, in place of fixed offsets from older runs (runs
   bal-1 to bal-3). No clock route can be held from the tree stage to the
-  routing stage, so the regions are recorded at both stages and after
-  extraction.
+  routing stage, so far leaves get buffer copies, the slice columns are
+  sized per column, and the routing stage trims the regions after its own
+  global route (runs/top-22.rst). The regions are recorded at both stages,
+  and the flat clock check judges the extracted clock.
 - Top ECO stage. The incremental global route starts after the threshold
   swaps, so only the new buffers' nets lose their wires (11 on top-20's
   database, where 59 had been routed again), and those nets are routed alone
@@ -54,24 +58,23 @@ Release 2.0's RTL is frozen at commit 91bc843. What changed from release
   On top-20's database the stage took 540 s at 4 threads against 3,934 s.
 - The plan review of these changes is in doc/design_review.rst (S1 to S9).
 
-Run top-21 (runs/top-21.rst) is the first build of release 2.0 with every
-change in, `make signoff SIGNOFF_RECORD=--record THREADS=8` at commit
-af29473 in the working checkout. The slice signed off (SIGNOFF PASS
-`awb_slice`, setup +2.7 ps at SS, hold +5.1 ps at FF, every slice check
-passing). At the top, the balance measured at the tree stage did not hold
-through the routing stage's global route: flat register skew 148.6 ps at
-global route against 94.7 ps in top-20, from long leaf wires in the channels
-whose delay follows each route's layers and from the two sides of the slice
-branch coming 36 to 42 ps apart. A trim at the routing stage levelled the
-slice sides in a trial but stopped the repair after it (EST-0104), so the
-top's balance is not settled. The flat clock check stands in
-`signoff/pending` with that figure. The top's detailed route ended with no
-violation (4,449 s); its ECO stage left two slews over the limit at SS, and
-its route of the ECO's nets alone added a corner spacing, so the stage fell
-back to a route of the whole top, which had not ended when the run stopped.
+Run top-23 (runs/top-23.rst) is the clean run of release 2.0, `make
+signoff SIGNOFF_RECORD=--record THREADS=8` at commit 3f08ccc in a fresh
+clone with an empty build folder and nothing beside it. It took 4 h 2 min
+(the top's detailed route 89 min of it). The slice signed off (SIGNOFF PASS
+`awb_slice`, 28 checks) with every slice check passing. The run as a whole
+ended in PROJECT SIGNOFF FAIL, 3 of 14, on three faults of the checks'
+inputs, not of the design: the two pending rows of the top no longer
+covered a failure (its electrical check and the flat clock check both
+passed), the flat timing check did not skip the tool's warnings in its
+shift-mode endpoint report, and the committed bump feed points were release
+1.x's, 0.054 um off release 2.0's straps. Commit 7fa1888 fixes the three,
+and the failed checks were run again on the same build (`awb_top` sign-off,
+`flat-timing`, `bump-sources`); runs/top-23.rst gives their results. No
+single `make signoff` of release 2.0 has yet passed from start to end.
 
-Figures that changed from release 1.1 so far (release 1.1's from top-20,
-release 2.0's from top-21, whose top did not finish its ECO stage):
+Figures that changed from release 1.1 (release 1.1's from top-20, release
+2.0's from top-23):
 
 | Figure | Release 1.1 | Release 2.0 |
 |---|---|---|
@@ -80,8 +83,11 @@ release 2.0's from top-21, whose top did not finish its ECO stage):
 | Slice cell area at sign-off | 4,111.4 um2 | 4,132.5 um2 |
 | Slice SLVT share | 7.8% | 7.2% |
 | Top spare cells | none | 564 in 47 clusters |
-| Flat register skew at the top's global route | 94.7 ps | 148.6 ps |
-| Top hold at FF at global route | +5.0 ps | -23.4 ps |
+| Top setup and hold at sign-off | see runs/top-20.rst | +5.7 ps SS, +7.6 ps FF |
+| Top cell area at sign-off | 4,656.9 um2 | 4,869.4 um2 |
+| Flat setup, flat hold | +0.5 ps, +2.8 ps | +2.7 ps, +3.0 ps |
+| Flat register skew, insertion | 84.1 ps, 433.8 ps | 69.6 ps, 423.4 ps |
+| Top power at TT on the workload (estimate) | see doc/integration.rst | 630.7 mW |
 
 Earlier runs of the changes: the slice with spare clusters through GDS (spares-1: setup
 +3.6 ps at SS, hold +5.8 ps at FF after its ECO stage, 0 router
