@@ -935,7 +935,7 @@ placed top with north up, in the colours of the slice's picture.
      - 0.0
      - 7.6 in sign-off
      - 0
-     - flat skew 69.6 ps, flat setup +2.7 ps, flat hold +3.0 ps; see the record for the sign-off verdict
+     - SIGNOFF PASS after three check-input fixes; flat skew 69.6 ps, flat setup +2.7 ps, flat hold +3.0 ps
      - :doc:`top-23`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken

@@ -24,8 +24,18 @@ It ended with ``PROJECT SIGNOFF FAIL: 3 of 14 did not pass``:
 
 With those three changes at commit 7fa1888, ``bump-sources`` and
 ``flat-timing`` were run again on the same build and passed, and
-``signoff run signoff/awb_top.toml`` was run again (result below). No
-stage of the build ran again.
+``signoff run signoff/awb_top.toml --record`` was run again through
+``make signoff-level-awb_top``. No stage of the build ran again.
+
+.. code-block:: text
+
+   bump-sources PASS
+   flat-timing PASS  (FLAT PASS: timing in 148 s)
+   SIGNOFF PASS awb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other eleven checks had passed in the run itself, so with the three
+fixes every check of ``make signoff`` has passed on top-23's build, though
+not within one invocation.
 
 Stage times
 -----------
@@ -166,7 +176,7 @@ Timing and sign-off
      - 6,077
    * - top sign-off setup at SS, hold at FF (ps)
      - see README
-     - +5.7, +7.6
+     - +5.7, +7.6 (SIGNOFF PASS, 29 checks, after the fixes)
    * - flat setup, flat hold, both modes (ps)
      - +0.5, +2.8
      - +2.7 (func SS, inside slice 4), +3.0 (FF, ``u_cam1_st2`` into slice 1)
@@ -188,7 +198,10 @@ What went unchecked
 * The three fixes came after the run, so the run as a whole ended in
   PROJECT SIGNOFF FAIL. The checks that failed were run again on the same
   build, and no other check was run again.
-* ``make handoff`` and ``signoff run --release`` of release 2.0 were not
-  run on this build.
+* ``make handoff THREADS=8 RELEASE_RUN=top-23`` ran on this build at
+  7fa1888 with the stage summaries under runs/ rewritten by the build, so
+  its manifest names the commit as modified. ``make handoff-check`` passed
+  (49 files). ``signoff run signoff/awb_slice.toml --release`` gave
+  ``SIGNOFF PASS awb_slice: 29 passed``; the top's result is in the README.
 * The top's global-route TNS is twice release 1.0's, closed by the ECO
   stage's swaps; its cause was not traced.
