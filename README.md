@@ -17,7 +17,7 @@ is the next base revision of both levels. It takes release 1.1's change into
 the RTL, carries clusters of spare cells in both levels for fixes on metal
 and via layers alone, and balances the top's clock on arrivals that the run
 measures on its own global route. Its clean run, top-23, signed off the
-slice and passed the flat clock and timing checks, but ended in PROJECT
+slice and passed the flat clock check, but ended in PROJECT
 SIGNOFF FAIL on three faults of the checks' own inputs, which were fixed
 after it and checked again on the same build, where they passed (see
 Release 2.0 below).
