@@ -202,6 +202,8 @@ What went unchecked
   7fa1888 with the stage summaries under runs/ rewritten by the build, so
   its manifest names the commit as modified. ``make handoff-check`` passed
   (49 files). ``signoff run signoff/awb_slice.toml --release`` gave
-  ``SIGNOFF PASS awb_slice: 29 passed``; the top's result is in the README.
+  ``SIGNOFF PASS awb_slice: 29 passed`` and ``signoff run
+  signoff/awb_top.toml --release`` gave ``SIGNOFF PASS awb_top: 30 passed``,
+  each with its own ``--out``.
 * The top's global-route TNS is twice release 1.0's, closed by the ECO
   stage's swaps; its cause was not traced.

@@ -85,6 +85,8 @@ spare list (`awb_slice_spares.csv`, 180 cells, and `awb_top_spares.csv`,
 on it (49 files). Its manifest names commit 7fa1888 marked as modified,
 since the build had rewritten the stage summaries under runs/ in that
 checkout; those summaries are committed after it.
+`signoff run --release` on that build gives SIGNOFF PASS for both levels
+(`awb_slice` 29 passed, `awb_top` 30 passed).
 
 Figures that changed from release 1.1 (release 1.1's from top-20, release
 2.0's from top-23):
