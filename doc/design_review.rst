@@ -39,7 +39,7 @@ routing stage's trim), made the same way.
      - high
      - The interface requires 40,000 cycles from ``cam_eof`` to the next
        ``cam_sof``. A shorter gap that catches a job is an overrun.
-     - ``top:all_end`` (prints ``gain_latency_cycles``), ``top:overrun``
+     - ``top:all_end`` with four-pass jobs (prints ``gain_latency_cycles``), ``top:overrun``
    * - R3
      - ``cam_eof`` at t and ``cam_sof`` at t+1: the job for the old frame is
        queued after the new frame starts and reads its first lines. Old-frame

@@ -191,8 +191,13 @@ Runs
      - All eight frames end in one cycle and the next ones start exactly
        40,000 cycles later with no overrun. Gains in camera order, ``STATUS``
        while the queue drains, new ``EST_CTRL`` and ``GAIN_LIMIT`` written
-       while camera 4's job runs (it keeps the old ones). Prints
-       ``gain_latency_cycles``.
+       while camera 4's job runs (it keeps the old ones). A second round ends
+       all eight frames together again with jobs of four voting passes
+       (``EST_CTRL`` passes 4, radius 16, stop threshold 0), the longest that
+       a job can run. Its scenes are drawn until the model runs all four
+       passes on each camera, and the generator stops if a job of the round
+       runs fewer. The next frames again start exactly 40,000 cycles after
+       ``cam_eof``. Prints ``gain_latency_cycles``, which this round sets.
      - R2
    * - ``top:overrun``
      - ``cam_sof`` 5 cycles after ``cam_eof``, two ``cam_sof`` with no

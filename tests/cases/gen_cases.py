@@ -8,7 +8,7 @@ CASES = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(CASES))
 sys.path.insert(0, ROOT)
 
-from model.estimator import estimate  # noqa: E402
+from model.estimator import MAX_PASSES, estimate  # noqa: E402
 from model.slice import (CLIP, COMMIT, DARK, EDGE_AB, EDGE_C, HIST_U,  # noqa: E402
                          HIST_V, SHIFT, ZONE, SliceModel, decode_edge)
 from model.tables import LOG2_LOOKUP  # noqa: E402
@@ -1533,7 +1533,52 @@ def top_all_end():
         case.frame_at(camera, eof + MIN_GAP, cast_scene(rng, camera, lines=2), eof=False)
     case.wait_isp(eof + MIN_GAP + 300)
     case.ahb(OP_AHB_READ_ALL)
+
+    # Four-pass jobs, the longest that a job can run, on all eight cameras
+    # ending in one cycle. With a stop threshold of 0 the estimate must move in
+    # every pass, so each scene is drawn until the model runs four passes.
+    case.wait_isp(eof + MIN_GAP + 2000)
+    radius = 16
+    case.write(REG_EST_CTRL, MAX_PASSES | radius << 8)
+    case.write(REG_GAIN_LIMIT, 0x0FFF << 16 | 0x0010)
+    scenes = []
+    for camera in range(CAMERAS):
+        scene, writes = four_pass_scene(case, rng, camera, radius)
+        scenes.append(scene)
+        case.slice_cfg(writes, cameras=[camera])
+    case.slice_cfg([], cameras=range(CAMERAS), commit=True)
+    start = case.clock + 500
+    case.deadline(start - 100)
+    for camera in range(CAMERAS):
+        eof = case.frame_at(camera, start, scenes[camera])
+    for camera in range(CAMERAS):
+        result = case.job(camera)
+        assert result["passes"] == MAX_PASSES and not result["resent"], camera
+
+    # job bits while the long queue drains, and the next frames again exactly
+    # at the minimum gap
+    for delay in (4000, 20000, 30000):
+        case.wait_isp(eof + delay)
+        case.read(0x004)
+    for camera in range(CAMERAS):
+        case.frame_at(camera, eof + MIN_GAP, cast_scene(rng, camera, lines=2), eof=False)
+    case.wait_isp(eof + MIN_GAP + 300)
+    case.ahb(OP_AHB_READ_ALL)
     case.write_file("all_end", extra_cycles=2000)
+
+
+def four_pass_scene(case, rng, camera, radius, bin_shift=3):
+    """A scene and window on which the camera's job runs every voting pass."""
+    for _ in range(50):
+        scene = cast_scene(rng, camera)
+        u0, v0 = start_estimate(case, camera, scene, [(SHIFT, bin_shift | 8 << 8)])
+        half = 4 << bin_shift
+        writes = window_writes(u0 - half, v0 - half, bin_shift, 8)
+        probe = probe_model(case, camera, scene, writes)
+        result = estimate(probe.readback, EDGES, MAX_PASSES | radius << 8, case.gain_limit, case.last[camera])
+        if result["passes"] == MAX_PASSES:
+            return scene, writes
+    raise ValueError("no four-pass scene for camera %d" % camera)
 
 
 def corner_levers(frame, edges, centre, zone=(4, 1)):
