@@ -200,7 +200,7 @@ estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, slice and top | 1 cell per cycle | 1.0 | sign-off bench, both levels, 4c64337 |
-| Gains after end of frame, eight cameras together | at most 40,000 cycles | 17,322 worst over the top runs | sign-off bench, 4c64337 |
+| Gains after end of frame, eight cameras together | at most 40,000 cycles | 31,766 in `top:all_end`'s round of four-pass jobs | sign-off bench, d51299b |
 | Camera pins to slice's first register | at most 4 cycles | 4 in every slice | `make latency-sim`, 4c64337 |
 | Estimator read address to data | at most 8 cycles | 6 in every slice | `make latency-sim`, 4c64337 |
 | ISP clock, slice placed | 0.943 ns | WNS +3.0 ps | slice-5, 8f21f66 |
