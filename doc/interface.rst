@@ -485,7 +485,9 @@ its ``ID`` reads ``0x41574201``.
    * - ``0x004``
      - ``STATUS``
      - RO
-     - ``[7:0]`` job queued or running for camera i, ``[8]`` estimator busy
+     - ``[7:0]`` job queued or running for camera i (set within 70 cycles of
+       its ``cam_eof`` cell at the pins), ``[8]`` a job is running (0 for one
+       cycle between two jobs)
      - 0
    * - ``0x008``
      - ``IRQ_STATUS``
@@ -531,20 +533,22 @@ its ``ID`` reads ``0x41574201``.
      -
 
 ``EST_CTRL`` reads back as written; the estimator applies the limits on the
-pass count. A ``SLICE_CFG`` write with no slice selected ends OKAY and writes
-nothing.
+pass count. A write to an RO register ends OKAY and changes nothing. A
+``SLICE_CFG`` write with no slice selected ends OKAY and writes nothing.
 
 When gains are sent, ``GAIN`` i and ``IRQ_STATUS`` are updated, and
-``irq_ready`` rises if enabled, no later than ``gain<i>_valid`` pulses. An
-overrun shows in ``IRQ_STATUS`` and ``OVERRUNS`` within 16 cycles of the
-``cam_sof`` cell at the pins.
+``irq_ready`` rises if enabled, no later than ``gain<i>_valid`` pulses and at
+most 3 cycles before it. An overrun shows in ``IRQ_STATUS`` and ``OVERRUNS``
+within 16 cycles of the ``cam_sof`` cell at the pins.
 
 ``irq_ready`` is high when any bit of ``IRQ_STATUS[7:0] & IRQ_ENABLE[7:0]``
 is set, and ``irq_error`` likewise for bits 15:8. When hardware sets a status
 bit in the same cycle as software clears it, the bit stays set.
 
 Slice configuration writes reach the slices in the order in which they were
-written, so a ``COMMIT`` written last arms a complete set.
+written, so a ``COMMIT`` written last arms a complete set. A ``SLICE_CFG``
+write whose transfer has ended before a ``cam_sof`` cell is at the top pins
+acts before that frame's copy.
 
 AHB-Lite slave
 --------------
@@ -610,8 +614,10 @@ One job runs at a time. When the estimator is free it takes the queued camera
 that comes first after the camera whose job started last, in increasing order
 modulo 8 (camera 0 first after reset), whether or not that job was dropped.
 A job's gains count as sent from the cycle in which they leave the
-estimator; a ``st_start`` seen in an earlier cycle drops the job. ``EST_CTRL`` and ``GAIN_LIMIT`` are sampled when
-a job starts.
+estimator; a ``st_start`` seen in an earlier cycle drops the job. At the top
+pins, a ``cam_sof`` cell drops the job if the job's ``gain<i>_valid`` pulse
+would come 13 or more cycles later. ``EST_CTRL`` and ``GAIN_LIMIT`` are
+sampled when a job starts.
 
 Configuration read
 ~~~~~~~~~~~~~~~~~~
@@ -698,8 +704,11 @@ transfer in the first ``hclk`` cycle after its release is served.
 
 * ``isp_rst_n`` alone: the gains return to unity with no valid pulse, every
   job and every statistic is lost, and configuration and registers take their
-  reset values. AHB transfers get ERROR until the reset has been seen to end.
-  The first cell after the reset ends is ignored unless it is a ``cam_sof``.
+  reset values. The outputs take their reset values at the third rising edge
+  of ``isp_clk`` after ``isp_rst_n`` falls. Until then a ``gain<i>_valid``
+  pulse can still come for gains that had already left the estimator. AHB
+  transfers get ERROR until the reset has been seen to end. The first cell
+  after the reset ends is ignored unless it is a ``cam_sof``.
 * ``hresetn`` alone: the register file, the estimator and the slices keep
   running. A transfer in progress is abandoned; a write that had already been
   raised to the ``isp_clk`` side may or may not take effect.
