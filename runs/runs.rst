@@ -937,6 +937,30 @@ placed top with north up, in the colours of the slice's picture.
      - 0
      - SIGNOFF PASS after three check-input fixes; flat skew 69.6 ps, flat setup +2.7 ps, flat hold +3.0 ps
      - :doc:`top-23`
+   * - top-24
+     - 91bc843, release 2.0 flow, clean run at ebd5063 on a slower machine
+     - slice sign-off
+     - 29,620 and 180 spares
+     - 4,132
+     - 58.0
+     - 2.7
+     - 0.0
+     - 5.1 in sign-off
+     - 0
+     - SIGNOFF PASS, 28 checks, figures equal to top-23's
+     - :doc:`top-24`
+   * - top-24
+     - as above
+     - top global route, stopped in detailed route
+     - 34,116 and 564 spares
+     - 5,284
+     - 82.6
+     - -60.2
+     - -7,410.5
+     - 9.5
+     - not recorded
+     - equal to top-23; stages 1.5 to 2.2 times as long
+     - :doc:`top-24`
 
 From top-5 on, clocks are propagated through the built tree and hold is taken
 at FF with the tree, as for the slice. The detailed-route rows of top-6 and

@@ -75,7 +75,10 @@ and the failed checks were run again on the same build (`awb_top` sign-off,
 `flat-timing`, `bump-sources`), and all three passed: `SIGNOFF PASS
 awb_top: 29 passed`. Every check of `make signoff` has therefore passed on
 top-23's build, but no single `make signoff` of release 2.0 has yet passed
-from start to end.
+from start to end. Run top-24 (runs/top-24.rst) repeated it at commit
+ebd5063 on a machine with slower cores. The slice signed off again with
+top-23's figures, and the top's stages up to global route gave top-23's
+figures, but its detailed route was stopped before it ended.
 
 `make handoff THREADS=8 RELEASE_RUN=top-23` on top-23's build wrote
 `build/handoff/release-2.0` without running any stage again: both levels'
